@@ -1,0 +1,518 @@
+Interface
+=========
+
+This page gives what is seen at the ports and registers of ``rcmd``, fully enough to
+verify the block from. The arithmetic behind the results is in the specification
+(:doc:`spec`), sections *Arithmetic* and *Row search*.
+
+Ports
+-----
+
+All signal ports are synchronous to the clock named in the table. Reset inputs are
+active low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 10 52
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - clk
+     - core reset, asserted asynchronously, released synchronously to ``clk``
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 500 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - fabric reset, asserted asynchronously, released synchronously to ``hclk``
+   * - ``coef_valid``
+     - in
+     - 1
+     - clk
+     - a beat of eight coefficients is offered
+   * - ``coef_ready``
+     - out
+     - 1
+     - clk
+     - the beat is taken at this edge when both are high
+   * - ``coef_data``
+     - in
+     - 128
+     - clk
+     - lane ``i`` in bits ``16i+15:16i``, two's complement
+   * - ``coef_last``
+     - in
+     - 1
+     - clk
+     - last beat of a block
+   * - ``blk_cand``
+     - in
+     - 1
+     - clk
+     - candidate of the block (0 or 1), sampled with its first beat
+   * - ``blk_size``
+     - in
+     - 2
+     - clk
+     - 0 to 3 for 4x4 to 32x32; size class is ``blk_size[1]``
+   * - ``blk_mode``
+     - in
+     - 6
+     - clk
+     - candidate mode, returned for the winner
+   * - ``blk_hdr_bits``
+     - in
+     - 12
+     - clk
+     - header bits of the candidate
+   * - ``blk_satd``
+     - in
+     - 24
+     - clk
+     - SATD distortion of the candidate
+   * - ``blk_channel``
+     - in
+     - 2
+     - clk
+     - channel, taken as 0 in one-channel mode
+   * - ``blk_row``
+     - in
+     - 8
+     - clk
+     - running row number of the channel, modulo 256
+   * - ``blk_row_end``
+     - in
+     - 1
+     - clk
+     - the block belongs to the last pair of its row
+   * - ``la_valid``
+     - in
+     - 1
+     - clk
+     - a lookahead record is offered
+   * - ``la_ready``
+     - out
+     - 1
+     - clk
+     - the record is taken at this edge when both are high; driven from a register
+   * - ``la_data``
+     - in
+     - 64
+     - clk
+     - lookahead record, see *Lookahead record*
+   * - ``md_valid``
+     - out
+     - 1
+     - clk
+     - one-cycle pulse with each decision
+   * - ``md_winner``
+     - out
+     - 1
+     - clk
+     - candidate that won
+   * - ``md_mode``
+     - out
+     - 6
+     - clk
+     - ``blk_mode`` of the winner
+   * - ``md_cost``
+     - out
+     - 32
+     - clk
+     - cost ``J`` of the winner
+   * - ``md_row_end``
+     - out
+     - 1
+     - clk
+     - the decision is the last of its row
+   * - ``rq_valid``
+     - out
+     - 1
+     - clk
+     - one-cycle pulse with each row QP
+   * - ``rq_qp``
+     - out
+     - 6
+     - clk
+     - QP of the next row
+   * - ``rq_channel``
+     - out
+     - 2
+     - clk
+     - channel of that row
+   * - ``rq_row``
+     - out
+     - 8
+     - clk
+     - running number of that row
+   * - ``hsel`` ... ``hresp``
+     - 
+     - 
+     - hclk
+     - AHB-Lite slave: ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
+       ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``, ``hready`` in; ``hrdata[31:0]``,
+       ``hreadyout``, ``hresp`` out
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - both
+     - scan chains; ``scan_out`` is driven low in the RTL and stitched after placement
+   * - ``test_mode``
+     - in
+     - 1
+     - both
+     - bypasses the reset synchronizers from the pins
+
+Decisions and row QPs have no ready. ``hburst`` and ``hprot`` are not decoded.
+
+Coefficient stream
+------------------
+
+A beat is taken at a rising edge of ``clk`` where ``coef_valid`` and ``coef_ready`` are
+both high. The source must hold a beat and its descriptor stable while ``coef_valid``
+is high and ``coef_ready`` is low. A block is the run of beats up to and including a
+beat with ``coef_last`` high. The descriptor (``blk_*``) is sampled with the first beat
+of a block and ignored on the others.
+
+``coef_ready`` is low while the core is in reset, during a bank sweep, while
+``CTRL.enable`` is 0, and from the last beat of a row until the banks are clear after
+its row search. Otherwise it is high, so a steady source gets one beat a cycle.
+
+Blocks come in pairs: candidate 0, then candidate 1 of the same size. ``blk_row_end``
+is set on both blocks of the last pair of a row. A row ends:
+
+1. after the last beat of a candidate 1 block whose descriptor has ``blk_row_end`` set;
+2. before a first beat whose channel or row number differs from the open row. That
+   beat waits until the banks are clear and then opens the next row. ``STATUS.pair_error``
+   is set, because the row had no proper last pair;
+3. when software discards it (see *Configuration writes*). No search runs and no QP is
+   issued for it.
+
+Decisions
+---------
+
+One decision is made for each pair, when its candidate 1 block has been received.
+The winner is the candidate with the lower cost ``J``; on equal costs candidate 0 wins.
+``md_valid`` pulses for one cycle with the winner's mode and cost. Decisions leave in the
+order of the blocks.
+
+A pair that breaks the rule is decided as it stands, and ``STATUS.pair_error`` is set:
+
+* a candidate 0 block followed by another candidate 0 block: the first is decided alone
+  (``md_winner`` 0, its own cost);
+* a candidate 1 block with no candidate 0 before it: decided alone (``md_winner`` 1);
+* a candidate 1 block of another size than its candidate 0: compared as a pair;
+* a candidate 0 block still waiting when its row ends by rule 2: decided alone, with
+  ``md_row_end`` set.
+
+``md_row_end`` is set on the decision of the pair that ends a row by rule 1, and on the
+lone decision of the last point above. A row that ends by rule 2 after a complete pair
+has no decision with ``md_row_end`` set.
+
+Row QP
+------
+
+Each row that ends by rule 1 or 2 gets a row search. It issues the QP of the next row of
+the same channel on ``rq_*``: ``rq_row`` is the ended row's number plus one (modulo 256)
+and ``rq_channel`` its channel. ``rq_valid`` rises at most 176 cycles after the row's last
+beat was taken. The QP is also the row QP that the channel's next row uses (see the
+specification, *Candidate QPs*). Row QPs leave in the order in which the rows ended.
+
+Lookahead record
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 15:0
+     - ``ratio``
+     - complexity of the row relative to the row before it, unsigned Q4.12
+   * - 47:16
+     - ``target``
+     - bit target of the row
+   * - 55:48
+     - ``row``
+     - running row number, modulo 256
+   * - 57:56
+     - ``channel``
+     - channel; ignored in one-channel mode
+   * - 63:58
+     -
+     - ignored
+
+A record is taken into a one-entry input register when ``la_valid`` and ``la_ready`` are
+high at an edge. ``la_ready`` is the inverse of that register's occupancy, ANDed with the
+inverse of the core reset. From the register the record is written to its entry of the
+row SRAM when that entry is free and the row search is not using the SRAM. The entry is
+``row[7:0]`` in one-channel mode and ``{channel, row[5:0]}`` in four-channel mode, so the
+store is a ring of 256 rows, or four rings of 64. A record that waits for its entry holds
+back every later record, of every channel. The source can therefore run up to a ring
+ahead of each channel, and no further.
+
+The row search of row ``r`` of channel ``c`` looks up row ``r+1`` of ``c``:
+
+* the entry is valid and holds row ``r+1``: the record is used and the entry freed;
+* the entry is free and the input register holds row ``r+1`` of ``c``: the record is used
+  from the register, which empties, and it is never written;
+* otherwise the record ``DEFAULT_TARGET``, ``DEFAULT_RATIO`` is used and
+  ``STATUS.la_missing`` is set. A valid entry that holds another row is left as it is.
+
+A record for a row whose QP is already set is taken and dropped, and ``STATUS.la_stale``
+is set. These are the channel's open row, and its next row once the open row's search has
+looked it up. When the first row of a channel opens after a core reset or a channel mode
+write, the entry of that row is freed, because no search consumes it.
+
+Row numbers are modulo 256, so a record more than one row late reads as up to a ring
+early. Sources must deliver each record before the row search of the row ahead of it.
+
+AHB-Lite slave
+--------------
+
+The slave decodes an address phase at a rising ``hclk`` edge where ``hsel``, ``hready`` and
+``htrans[1]`` are high. Only word accesses (``hsize`` 2) to word-aligned addresses are
+accepted. Each accepted access is passed to the core clock domain by a four-phase
+request and acknowledge, and ``hreadyout`` is held low until it completes, about six to
+eight ``hclk`` cycles. Write data is taken from ``hwdata`` in the first cycle of the data
+phase.
+
+An access ends with ERROR (``hresp`` high for two cycles, ``hreadyout`` low in the first)
+and changes nothing when:
+
+* ``hsize`` is not 2, ``haddr[1:0]`` is not 0, or the address is not mapped;
+* the core is in reset or sweeping its banks after a core reset;
+* it writes a protected register (marked P below) while ``CTRL.enable`` is 1 or
+  ``STATUS.idle`` is 0.
+
+IDLE and BUSY transfers get a zero-wait OKAY response.
+
+Registers
+---------
+
+Addresses are byte offsets. Fields not listed read 0 and ignore writes. Every register
+and table resets to the value shown on a core reset. Access: RW read and write, RO read
+only, W1C write 1 to clear, P protected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 12 12 8 38
+
+   * - offset
+     - register
+     - field
+     - access
+     - reset
+     - function
+   * - 0x000
+     - ``CTRL``
+     - 0 ``enable``
+     - RW
+     - 0
+     - intake runs
+   * -
+     -
+     - 1 ``four_channel``
+     - RW, P
+     - 0
+     - four channels, rings of 64
+   * - 0x004
+     - ``STATUS``
+     - 0 ``idle``
+     - RO
+     - 1
+     - no beat in the pipeline, no row search and no bank sweep running
+   * -
+     -
+     - 1 ``ready``
+     - RO
+     - 0
+     - the banks are clear after reset
+   * -
+     -
+     - 8 ``pair_error``
+     - W1C
+     - 0
+     - a pair or a row end broke the rules
+   * -
+     -
+     - 9 ``la_missing``
+     - W1C
+     - 0
+     - a row search used the default record
+   * -
+     -
+     - 10 ``bucket_overflow``
+     - W1C
+     - 0
+     - no candidate kept the bucket within its size
+   * -
+     -
+     - 11 ``row_saturated``
+     - W1C
+     - 0
+     - a row held more than 2^24 - 1 beats
+   * -
+     -
+     - 12 ``la_stale``
+     - W1C
+     - 0
+     - a record arrived for a row whose QP was set
+   * - 0x008
+     - ``INIT_QP``
+     - 5:0
+     - RW, P
+     - 32
+     - a write sets the row QP of every channel
+   * - 0x00C
+     - ``BUCKET_SIZE``
+     - 31:0
+     - RW, P
+     - 0
+     - bucket size in bits
+   * - 0x010
+     - ``BUCKET_DRAIN``
+     - 31:0
+     - RW, P
+     - 0
+     - bits drained from the bucket per row
+   * - 0x014
+     - ``RATE_NZ``
+     - 7:0, 15:8
+     - RW, P
+     - 0
+     - bits per nonzero coefficient, Q4.4, size class 0 and 1
+   * - 0x018
+     - ``EST_A``
+     - 15:0, 31:16
+     - RW, P
+     - 0
+     - bits per nonzero coefficient of the row estimate, Q8.8, class 0 and 1
+   * - 0x01C
+     - ``EST_B``
+     - 15:0, 31:16
+     - RW, P
+     - 0
+     - bits per unit of magnitude over step, Q8.8, class 0 and 1
+   * - 0x020
+     - ``DEFAULT_TARGET``
+     - 31:0
+     - RW, P
+     - 0
+     - bit target used when a record is missing
+   * - 0x024
+     - ``DEFAULT_RATIO``
+     - 15:0
+     - RW, P
+     - 0x1000
+     - ratio used when a record is missing, Q4.12
+   * - 0x040 + 4c
+     - ``ROW_QP[c]``
+     - 5:0
+     - RO
+     - 32
+     - row QP of channel ``c``
+   * - 0x050 + 4c
+     - ``FULLNESS[c]``
+     - 31:0
+     - RO
+     - 0
+     - bucket fullness of channel ``c``
+   * - 0x100 + 4q
+     - ``THRESHOLD[q]``
+     - 15:0
+     - RW, P
+     - 0
+     - quantization threshold of QP ``q``
+   * - 0x200 + 4q
+     - ``LAMBDA[q]``
+     - 15:0
+     - RW, P
+     - 0
+     - Lagrange multiplier of QP ``q``, Q8.8
+   * - 0x300 + 4q
+     - ``INV_STEP[q]``
+     - 15:0
+     - RW, P
+     - 0
+     - inverse quantizer step of QP ``q``, Q0.16
+
+Configuration writes
+^^^^^^^^^^^^^^^^^^^^
+
+A write of ``CTRL`` that changes ``four_channel``, or of any ``THRESHOLD`` entry,
+discards the open row: its beats, totals, header bits and a waiting candidate 0 block are
+dropped without a decision or a search, and the banks are swept to zero before
+``coef_ready`` rises again. A write that changes ``four_channel`` also frees every row
+SRAM entry, empties the input register, clears every bucket and sets every channel's
+row QP to ``INIT_QP``. A ``CTRL`` write that sets ``enable`` and changes ``four_channel``
+together is accepted when it is allowed, and intake starts after the sweep.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests on one resource
+     - outcome
+   * - updates to one bin, one to four cycles apart
+     - every update lands; the bin holds the sum of all of them
+   * - row search and a lookahead write on the row SRAM
+     - the search goes first and ``la_ready`` stays low for that cycle if the input
+       register is full; the write follows
+   * - a lookahead record for the row being looked up, in the input register
+     - forwarded to the search, see *Lookahead record*
+   * - a table write against a reader
+     - cannot occur: the write is refused with ERROR unless ``enable`` is 0 and ``idle`` is 1
+   * - a W1C write and a new event on one status bit in the same cycle
+     - the bit is set
+   * - a core reset during an AHB access
+     - the access ends with ERROR, or with OKAY if the core had completed it first;
+       either way the reset then clears the configuration
+   * - a fabric reset during an AHB write
+     - the write to the core happens whole or not at all; the address and data
+       registers keep their values through the reset
+   * - an address phase in the first ``hclk`` cycle after ``hresetn`` rises
+     - taken, and its data phase is stretched until the bridge leaves reset
+
+Resets
+------
+
+A core reset (``rst_n`` low) clears every ``clk`` register, the configuration and tables,
+the bucket state, the row QPs and every row SRAM entry's valid bit. After release the
+eight banks are swept to zero, 128 cycles, and ``STATUS.ready`` then rises. Until then
+``coef_ready`` and ``la_ready`` are low and a core access over AHB ends with ERROR. The
+fabric side keeps running and answers every access.
+
+A fabric reset (``hresetn`` low) clears the bridge's control state. The core keeps its
+configuration and keeps processing. An access pending at the reset completes whole or
+not at all. ``hreadyout`` is high while ``hresetn`` is low.
+
+No port takes a transfer while the logic behind it is in reset. ``coef_ready`` and
+``la_ready`` fall in the same cycle that ``rst_n`` falls.
+
+In ``test_mode`` both reset synchronizers are bypassed, so the pins reset the logic
+directly.

@@ -1,0 +1,255 @@
+Rate control and mode decision: specification
+=============================================
+
+``rcmd`` is the rate-control and mode-decision partition of a broadcast HEVC encoder,
+built as one flat ASAP7 hard macro on a 1.0 GHz core clock. It takes eight 16-bit
+transform coefficients a cycle, keeps a histogram of the lowest QP that quantizes each
+one to zero, chooses the cheaper of two candidate modes for every block, and at each CTU
+row end turns the histograms into the next row's QP with a leaky-bucket buffer model.
+One instance serves an 8Kp60 pipeline or four 4Kp60 channels. Configuration arrives over
+32-bit AHB-Lite on a 500 MHz fabric clock.
+
+Ports, registers and the outcome of colliding requests are in :doc:`interface`. The
+Python model in ``model/rcmd_model.py`` follows this page bit for bit.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   coef_, blk_ --> coef_intake --> zero_qp --+--> hist_lane x8 --> (drain) --+
+                                             |                               |
+                                             +--> block_count --> mode_decision --> md_
+                                                       |              |       |
+                                                       +--- totals ---+-------+--> row_search --> rq_
+   la_ --> row_store (row SRAM) ----------------------------- record ------------>
+   h*  --> ahb_bridge --(hclk to clk)--> config --> tables and constants to every unit
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - unit
+     - job
+     - cycles
+   * - ``coef_intake``
+     - skid buffer, descriptor capture, row tracking, magnitudes
+     - 2
+   * - ``zero_qp``
+     - compares each magnitude with 64 thresholds, encodes the zero QP ``z``
+     - 2
+   * - ``hist_lane``
+     - read-modify-write of one bin per beat in the lane's SRAM, with forwarding
+     - 4
+   * - ``block_count``
+     - nonzero count of each block at its row QP, row totals per size class
+     - 3
+   * - ``mode_decision``
+     - cost of each candidate, pairing, winner, header bits of the row
+     - 4
+   * - ``row_search``
+     - bank sweep, drain and clear, candidate sums, estimate, bucket, QP choice
+     - 106 at 8 candidates
+   * - ``row_store``
+     - lookahead input register, row SRAM and its valid bits
+     - 1
+   * - ``ahb_bridge``
+     - AHB-Lite slave on ``hclk``, four-phase handshake into ``clk``
+     - 6 to 8 ``hclk``
+   * - ``config``
+     - registers, status, and the narrow write bus to the tables
+     -
+
+The number of candidate QPs, ``NUM_CANDIDATES``, is a parameter of the package
+``rcmd_pkg``. It may lie between 4 and 12 and must be even.
+
+Zero QP and bins
+----------------
+
+The magnitude of a coefficient ``c`` is ``|c|``, from 0 to 32768, as a 16-bit unsigned
+number. Its zero QP ``z`` is the lowest ``q`` in 0 to 63 for which ``THRESHOLD[q] > |c|``,
+and 64 when there is none. The table need not be monotonic. A coefficient is nonzero at
+QP ``q`` when ``z > q``.
+
+A coefficient with ``z = 0`` is zero at every QP and is not binned. Any other goes to
+bin ``z - 1`` of its size class ``s = blk_size[1]``, at SRAM address ``{s, z - 1}`` of its
+lane. A bin holds a 24-bit count and a 40-bit sum of magnitudes, as
+``{count[23:0], sum[39:0]}``. So bin ``b`` holds the coefficients that QP ``b`` still
+codes and QP ``b + 1`` zeroes, and bin 63 also holds those that no QP zeroes (such as
+-32768 with a table below 32768). The number of coefficients nonzero at QP ``q`` is the
+sum of bins ``q`` to 63.
+
+A row may hold up to 2^24 - 1 beats, so a bin can't overflow: a count is at most
+2^24 - 1 and a sum below 2^39. Beats of a row past that number are still decided but
+are not binned and not counted in the row totals, and ``STATUS.row_saturated`` is set.
+An 8Kp60 row uses 184,320 beats.
+
+Candidate QPs
+-------------
+
+Each channel has a row QP ``P``, set by ``INIT_QP`` and then by each row search. A row
+takes its channel's row QP when its first beat is taken. Its candidate QPs are
+
+``q[k] = clamp(P + k - NUM_CANDIDATES/2, 0, 63)`` for ``k = 0 .. NUM_CANDIDATES - 1``,
+
+so ``q[NUM_CANDIDATES/2] = P``. Near QP 0 and 63 several candidates share one QP.
+
+Arithmetic
+----------
+
+Every narrowing shift rounds half up: ``rnd(x, n) = (x + 2^(n-1)) >> n``. ``sat(x, w)``
+limits ``x`` to ``2^w - 1``. Every product that feeds a decision saturates as stated.
+Widths below are of unsigned values unless marked.
+
+Mode decision
+^^^^^^^^^^^^^
+
+For a block of size class ``s`` with ``n`` coefficients nonzero at its row QP ``P``
+(summed over its beats and lanes, saturated to 16 bits):
+
+* ``rate = sat(rnd(n * RATE_NZ[s], 4), 16)``
+* ``bits = blk_hdr_bits + rate`` (17 bits)
+* ``J = sat(blk_satd + rnd(LAMBDA[P] * bits, 8), 32)``
+
+The header bits of the row are the sum of ``blk_hdr_bits`` of every block that was
+decided as the winner or alone, saturated to 32 bits.
+
+Row estimate
+^^^^^^^^^^^^
+
+Let ``C[s](q)`` and ``M[s](q)`` be the count and the magnitude sum of the row's
+coefficients of size class ``s`` that are nonzero at ``q``, over all eight lanes (27 and
+43 bits). For each candidate ``k`` with ``q = q[k]``:
+
+* ``binv[s] = sat(rnd(EST_B[s] * INV_STEP[q], 16), 16)``
+* ``raw = EST_A[0] * C[0](q) + EST_A[1] * C[1](q) + binv[0] * M[0](q) + binv[1] * M[1](q)``
+  (61 bits)
+* ``est[k] = sat(rnd(raw, 8) + H, 32)``, where ``H`` is the row's header bits
+
+Buffer model and QP choice
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The record of the next row gives a bit target ``T`` and a ratio ``R`` (Q4.12). Each
+channel has a bucket fullness ``F``, 32 bits. With ``S = BUCKET_SIZE`` and
+``D = BUCKET_DRAIN``, and signed arithmetic of 35 bits:
+
+* ``pred[k] = sat(rnd(est[k] * R, 12), 32)``, the predicted bits of the next row
+* ``F' = clamp(F + est[NUM_CANDIDATES/2] - D, 0, S)``, the fullness after this row
+* ``full[k] = F' + pred[k] - D``; candidate ``k`` is eligible when ``full[k] <= S``
+
+The chosen candidate is the eligible one with the least ``|pred[k] - T|``; on a tie the
+higher ``k`` wins, which is never a lower QP. When no candidate is eligible, ``k`` is
+``NUM_CANDIDATES - 1`` and ``STATUS.bucket_overflow`` is set. The next row's QP is
+``q[k]``, and the channel's fullness becomes ``F'``.
+
+Row search
+----------
+
+When a row ends, intake stops, and the row search waits until the last beat has left
+every lane and ``block_count`` and ``mode_decision`` have their row totals. It then
+drains the eight banks in lockstep, one address a cycle, and writes zero behind each
+read through the lanes' clear mux. An adder tree sums the eight lanes' counts and sums.
+
+The reads are ordered so that the QP is known long before the drain ends. With ``W`` the
+bins from ``q[0]`` to ``q[NUM_CANDIDATES-1]``, ``L`` those below and ``H`` those above, the
+count nonzero at a candidate ``q`` is ``sum(W, bin >= q) + sum(H)``, and
+``sum(H) = total - sum(W) - sum(L)``, where the row totals come from ``block_count``. So
+the drain reads ``W`` for both size classes first, then the smaller of ``L`` and ``H``,
+and then the rest, which only clears. The same holds for the magnitude sums.
+
+One estimate unit, with four multipliers and a read of ``INV_STEP``, takes one candidate
+a cycle. The lookahead record is looked up in the row SRAM during the drain. The QP
+leaves about 106 cycles after the row's last beat at 8 candidates (114 at 12), against
+the 176 allowed, and intake restarts when the drain has cleared all 128 addresses, about
+136 cycles after the last beat.
+
+.. list-table:: Row end at 8 candidates (12)
+   :header-rows: 1
+
+   * - step
+     - cycle reached
+   * - lanes empty
+     - 8
+   * - window and smaller side read, 16 + 56 (24 + 52)
+     - 80 (84)
+   * - adder tree, last accumulate
+     - 86 (90)
+   * - estimates, one candidate a cycle
+     - 98 (106)
+   * - prediction, bucket, choice, output register
+     - 106 (114)
+   * - remaining reads, banks clear
+     - 136
+
+An 8Kp60 CTU row is 7680 x 64 luma samples plus half as many chroma, with two candidate
+residuals per sample: 184,320 beats. Pausing 136 cycles a row gives 7.99 coefficients a
+cycle, against the 7.9 required.
+
+Bank sweep
+^^^^^^^^^^
+
+After a core reset, and after a write that discards the open row, the row search walks
+all 128 addresses of the eight banks through the same drain path and writes zero. Intake
+waits for it.
+
+The histogram lane
+------------------
+
+The lane's update loop closes in one cycle, so it sets the clock. Read data is
+registered first (``rd_q``). The sum register ``sum_q`` then closes the loop
+
+``sum_q -> bypass mux -> 40-bit and 24-bit add -> clear mux -> sum_q``
+
+and the SRAM is written from ``sum_q``, three edges after the read. Up to three updates
+of one bin can be in flight. The bypass takes, newest first, ``sum_q`` (distance 1),
+``write_q1`` (distance 2) and ``write_q2`` (distance 3, where the read meets the write in
+the same cycle), else ``rd_q`` (distance 4 and more). The address compares are made a
+cycle early and registered, so only the select flops enter the loop. The loop has no
+timing exception.
+
+The SRAM model returns X for a read of the address written in the same cycle, so that
+simulation shows that the design never uses that value.
+
+Clock gating and resets
+-----------------------
+
+Every register and SRAM clock pin sits behind exactly one clock gate (the wrapper
+``clock_gate`` around ``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``). Tables are gated
+per 16-bit word, lane pipelines on their valid, SRAMs on their read and write enables.
+Registers that run every cycle are gated by their stage's valid or the domain's run state.
+
+Each domain has a reset synchronizer, ``reset_sync``, of two flops that assert
+asynchronously and release on the clock. Every other register takes a synchronous reset
+from it, and every clock gate is enabled while its domain's reset is asserted, so gated
+registers see the reset. There are two exceptions in ``ahb_bridge``:
+
+* the address and data registers of the request to the core keep their values through a
+  fabric reset. Their gate is enabled only by registered ``hclk`` state, so that a reset
+  edge cannot load a new bus value into them while the core may still sample them;
+* the address-phase capture flops take a synchronous reset straight from ``hresetn``,
+  which is released on an ``hclk`` edge. An address phase in the first cycle after the
+  release is therefore taken, and its data phase is held with ``hreadyout`` low until the
+  synchronized reset has released.
+
+``coef_ready`` and ``la_ready`` are ANDed with the inverse of the synchronizer's output,
+which asserts together with ``rst_n``, so no beat is taken in the cycle that a reset
+starts. Single bits cross between the domains through ``sync_2ff``.
+
+Clock domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - scheme
+   * - request level
+     - ``hclk`` to ``clk``
+     - ``sync_2ff``; address, write data and direction held stable from before it rises
+   * - acknowledge level
+     - ``clk`` to ``hclk``
+     - ``sync_2ff``; read data and response held stable from before it rises
+   * - core ready (out of reset and swept)
+     - ``clk`` to ``hclk``
+     - ``sync_2ff``

@@ -1,0 +1,107 @@
+# Rate control and mode decision block: the specification's limits.
+kind = "block"
+kit = "asap7"
+cells = 104000                      # ceiling: twice the planned 52,000 placed cells
+
+[limits]
+ir_drop_pct = 3.0                   # static drop per rail
+
+[routing]
+top_layer = "M7"                    # signals on M1 to M7
+
+[power]
+macro_mw.fakeregfile_128x64 = 4.0   # each histogram SRAM
+macro_mw.fakeram_256x64 = 3.0       # the row SRAM
+
+[timing]
+max_delay_ns = 1.0                  # crossings and asynchronous inputs, one core period
+
+# Functional mode: core clock 1.0 GHz, fabric clock 500 MHz, asynchronous.
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.010, 0.060]
+
+# Scan shift: both clocks at 100 MHz.
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.060]
+
+# Functional port budgets, by edge.
+[[timing.port]]
+name = ["coef_*", "blk_*"]          # west: coefficients and descriptors
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["la_*"]                     # north: lookahead stream
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["md_*", "rq_*"]             # east: decisions and row QP
+modes = ["func"]
+output_ns = [0.0, 0.40]
+load_ff = 5.0
+
+[[timing.port]]
+name = ["h*"]                       # south: AHB-Lite on the fabric clock
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]      # south: scan access
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]                        # every other port in shift, against the 100 MHz clocks
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]                        # any port not named above, held to the core budgets
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Sustained 8Kp60 workload, from the bench's FIGURE lines.
+[[goal]]
+figure = "bench_coef_per_cycle"
+min = 7.9
+
+[[goal]]
+figure = "bench_max_rowqp_latency_cycles"
+max = 176
