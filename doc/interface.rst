@@ -221,21 +221,23 @@ A pair that breaks the rule is decided as it stands, and ``STATUS.pair_error`` i
 * a candidate 0 block followed by another candidate 0 block: the first is decided alone
   (``md_winner`` 0, its own cost);
 * a candidate 1 block with no candidate 0 before it: decided alone (``md_winner`` 1);
-* a candidate 1 block of another size than its candidate 0: compared as a pair;
+* a candidate 1 block of another ``blk_size`` than its candidate 0: compared as a pair;
 * a candidate 0 block still waiting when its row ends by rule 2: decided alone, with
   ``md_row_end`` set.
 
 ``md_row_end`` is set on the decision of the pair that ends a row by rule 1, and on the
 lone decision of the last point above. A row that ends by rule 2 after a complete pair
-has no decision with ``md_row_end`` set.
+has no decision with ``md_row_end`` set. A ``blk_row_end`` on only one block of the last
+pair does not by itself set ``pair_error``.
 
 Row QP
 ------
 
 Each row that ends by rule 1 or 2 gets a row search. It issues the QP of the next row of
 the same channel on ``rq_*``: ``rq_row`` is the ended row's number plus one (modulo 256)
-and ``rq_channel`` its channel. ``rq_valid`` rises at most 176 cycles after the row's last
-beat was taken. The QP is also the row QP that the channel's next row uses (see the
+and ``rq_channel`` its channel (0 in one-channel mode). ``rq_valid`` rises at most 176
+cycles after the row's last beat was taken. For a row that ends by rule 2 the count starts
+in the first cycle in which the beat that ends it is offered. The QP is also the row QP that the channel's next row uses (see the
 specification, *Candidate QPs*). Row QPs leave in the order in which the rows ended.
 
 Lookahead record
@@ -270,7 +272,9 @@ row SRAM when that entry is free and the row search is not using the SRAM. The e
 ``row[7:0]`` in one-channel mode and ``{channel, row[5:0]}`` in four-channel mode, so the
 store is a ring of 256 rows, or four rings of 64. A record that waits for its entry holds
 back every later record, of every channel. The source can therefore run up to a ring
-ahead of each channel, and no further.
+ahead of the rows being searched, and no further. In four-channel mode it must also send
+the records in the order in which the rows will be searched, since a record waiting for
+one channel's entry stops the records of the others.
 
 The row search of row ``r`` of channel ``c`` looks up row ``r+1`` of ``c``:
 
@@ -281,9 +285,11 @@ The row search of row ``r`` of channel ``c`` looks up row ``r+1`` of ``c``:
   ``STATUS.la_missing`` is set. A valid entry that holds another row is left as it is.
 
 A record for a row whose QP is already set is taken and dropped, and ``STATUS.la_stale``
-is set. These are the channel's open row, and its next row once the open row's search has
-looked it up. When the first row of a channel opens after a core reset or a channel mode
-write, the entry of that row is freed, because no search consumes it.
+is set. These are the channel's last opened row, and the row after it once the open row's
+search has looked it up. The rule is applied to the record in the input register in every
+cycle, so a record that waits there can become stale. When the first row of a channel
+opens after a core reset or a channel mode write, the entry of that row is freed without
+a flag, because no search consumes it; its record, if it arrives later, is stale.
 
 Row numbers are modulo 256, so a record more than one row late reads as up to a ring
 early. Sources must deliver each record before the row search of the row ahead of it.
@@ -311,7 +317,10 @@ IDLE and BUSY transfers get a zero-wait OKAY response.
 Registers
 ---------
 
-Addresses are byte offsets. Fields not listed read 0 and ignore writes. Every register
+Addresses are byte offsets. Fields not listed read 0 and ignore writes, and a write to a
+read-only register ends OKAY and changes nothing. Software polls ``STATUS.idle`` before
+each protected write, since a discard starts a bank sweep, which clears ``idle`` for
+about 128 cycles. Every register
 and table resets to the value shown on a core reset. Access: RW read and write, RO read
 only, W1C write 1 to clear, P protected.
 
@@ -463,7 +472,8 @@ Configuration writes
 
 A write of ``CTRL`` that changes ``four_channel``, or of any ``THRESHOLD`` entry,
 discards the open row: its beats, totals, header bits and a waiting candidate 0 block are
-dropped without a decision or a search, and the banks are swept to zero before
+dropped without a decision or a search (a block received in part is dropped too, and the
+next beat taken is a first beat), and the banks are swept to zero before
 ``coef_ready`` rises again. A write that changes ``four_channel`` also frees every row
 SRAM entry, empties the input register, clears every bucket and sets every channel's
 row QP to ``INIT_QP``. A ``CTRL`` write that sets ``enable`` and changes ``four_channel``
