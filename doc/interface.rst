@@ -279,8 +279,9 @@ one channel's entry stops the records of the others.
 The row search of row ``r`` of channel ``c`` looks up row ``r+1`` of ``c``:
 
 * the entry is valid and holds row ``r+1``: the record is used and the entry freed;
-* the entry is free and the input register holds row ``r+1`` of ``c``: the record is used
-  from the register, which empties, and it is never written;
+* the entry is free and the input register holds row ``r+1`` of ``c`` at the edge that
+  ends the lookup's request cycle: the record is used from the register, which empties,
+  and it is never written;
 * otherwise the record ``DEFAULT_TARGET``, ``DEFAULT_RATIO`` is used and
   ``STATUS.la_missing`` is set. A valid entry that holds another row is left as it is.
 
@@ -289,7 +290,12 @@ is set. These are the channel's last opened row, and the row after it once the o
 search has looked it up. The rule is applied to the record in the input register in every
 cycle, so a record that waits there can become stale. When the first row of a channel
 opens after a core reset or a channel mode write, the entry of that row is freed without
-a flag, because no search consumes it; its record, if it arrives later, is stale.
+a flag, because no search consumes it. If that row's record is still in the input
+register then, or arrives later, it is stale.
+
+Rows of a channel must be numbered without gaps. An entry of a row number that the
+channel skips is never looked up, so it stays valid until a core reset or a channel mode
+write, and a record waiting for it stops the stream.
 
 Row numbers are modulo 256, so a record more than one row late reads as up to a ring
 early. Sources must deliver each record before the row search of the row ahead of it.
