@@ -52,6 +52,7 @@
   "bench": {
     "top": "rcmd_tb",
     "files": [
+      "tb/rcmd_scoreboard.sv",
       "tb/rcmd_tb.sv"
     ],
     "inc": [],
@@ -60,7 +61,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cases",
+      "+test=stalls",
+      "+test=lookahead",
+      "+test=forwarding",
+      "+test=config",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=pairing_reset",
+      "+test=interleave",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/spec.rst",
@@ -73,8 +84,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/rcmd_func.sdc",
-      "constraints/rcmd_shift.sdc"
+      "constraints/rcmd_func.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,101 @@
+# Functional mode of rcmd, in ps and fF
+
+# Core clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Fabric clock
+create_clock -name hclk -period 2000 [get_ports hclk]
+set_clock_uncertainty -setup 60 [get_clocks hclk]
+set_clock_uncertainty -hold 10 [get_clocks hclk]
+
+# Built tree
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Test controls
+# Functional mode keeps the reset synchronizers in the reset path.
+set_case_analysis 0 [get_ports test_mode]
+
+# Functional mode holds the scan muxes and the clock gates' test enable off. The layout
+# flow may set ::scan_enable_free to time the enable instead, so that it gets a buffer
+# tree and the shift paths get hold repair.
+if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Neighbors at the ports
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM views are typical only, so their delays take twice the margin
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set fabric_edge [at_mean_arrival hclk]
+
+# Core clock, west: coefficients and descriptors
+set west_inputs [get_ports {coef_valid coef_data* coef_last blk_*}]
+set_input_delay {*}$core_edge -max 450 $west_inputs
+set_input_delay {*}$core_edge -min 0 $west_inputs
+set_output_delay {*}$core_edge -max 400 [get_ports coef_ready]
+set_output_delay {*}$core_edge -min 0 [get_ports coef_ready]
+
+# Core clock, north: lookahead records
+set north_inputs [get_ports {la_valid la_data*}]
+set_input_delay {*}$core_edge -max 550 $north_inputs
+set_input_delay {*}$core_edge -min 0 $north_inputs
+set_output_delay {*}$core_edge -max 400 [get_ports la_ready]
+set_output_delay {*}$core_edge -min 0 [get_ports la_ready]
+
+# Core clock, east: decisions and row QPs
+set east_outputs [get_ports {md_* rq_*}]
+set_output_delay {*}$core_edge -max 400 $east_outputs
+set_output_delay {*}$core_edge -min 0 $east_outputs
+
+# Core clock, south: reset
+# rst_n asserts asynchronously and is released through the reset synchronizer. The
+# synchronizer's bypass for test mode leaves a path from the pin to every register that
+# case analysis cannot cut, so the pin keeps a bound of one core period, not a budget.
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# Core clock, south: scan access
+set scan_inputs [get_ports {scan_en scan_in* test_mode}]
+set_input_delay {*}$core_edge -max 400 $scan_inputs
+set_input_delay {*}$core_edge -min 0 $scan_inputs
+set_output_delay {*}$core_edge -max 400 [get_ports scan_out*]
+set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
+
+# Fabric clock, south: AHB-Lite and its reset
+set bus_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hburst* hprot* hwdata* hready}]
+set bus_outputs [get_ports {hrdata* hreadyout hresp}]
+set_input_delay {*}$fabric_edge -max 1000 $bus_inputs
+set_input_delay {*}$fabric_edge -min 0 $bus_inputs
+set_output_delay {*}$fabric_edge -max 1000 $bus_outputs
+set_output_delay {*}$fabric_edge -min 0 $bus_outputs
+
+# Crossings between the clocks
+# The bridge passes single bits through two-flop synchronizers and holds its request
+# and response words stable before the level that qualifies them rises, so registers of
+# one clock feeding registers of the other are bounded by one core period, not timed.
+set fabric_registers [all_registers -clock hclk]
+set core_registers [all_registers -clock clk]
+set_max_delay -ignore_clock_latency 1000 -from $fabric_registers -to $core_registers
+set_false_path -hold -from $fabric_registers -to $core_registers
+set_max_delay -ignore_clock_latency 1000 -from $core_registers -to $fabric_registers
+set_false_path -hold -from $core_registers -to $fabric_registers

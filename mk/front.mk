@@ -1,0 +1,28 @@
+# Synthesis and equivalence
+
+FRONT_DIR = $(BUILD)/flow
+SYNTH_DIR = $(FRONT_DIR)/synth
+EQUIV_DIR = $(FRONT_DIR)/equiv
+FUNC_SDC = constraints/rcmd_func.sdc
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_NETLIST = $(SYNTH_DIR)/rcmd.v
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_WALL ?= 1800
+
+.PHONY: synth equiv
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl design.json
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_THREADS=$(THREADS) $(SYNTH_CMD) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/units.txt
+
+# The placed and stitched netlist can stand in EQUIV_NETLIST too, with the stages of
+# its synthesis as hints
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	$(EQUIV_CMD) --netlist $(EQUIV_NETLIST) --hints $(SYNTH_DIR)/stages --work $(EQUIV_DIR) \
+	  --threads $(THREADS) --wall $(EQUIV_WALL) $(RTL_FILES)
