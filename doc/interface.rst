@@ -324,9 +324,9 @@ Registers
 ---------
 
 Addresses are byte offsets. Fields not listed read 0 and ignore writes, and a write to a
-read-only register ends OKAY and changes nothing. Software polls ``STATUS.idle`` before
-each protected write, since a discard starts a bank sweep, which clears ``idle`` for
-about 128 cycles. Every register
+read-only register ends OKAY and changes nothing. A bank sweep does not clear ``idle``,
+because it touches only the banks, so protected writes can follow each other without a
+wait. Every register
 and table resets to the value shown on a core reset. Access: RW read and write, RO read
 only, W1C write 1 to clear, P protected.
 
@@ -357,7 +357,7 @@ only, W1C write 1 to clear, P protected.
      - 0 ``idle``
      - RO
      - 1
-     - no beat in the pipeline, no row search and no bank sweep running
+     - no beat in the pipeline and no row search running
    * -
      -
      - 1 ``ready``

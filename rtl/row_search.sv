@@ -536,6 +536,8 @@ module row_search
     assign channel_fullness[channel] = fullness;
   end
 
-  assign idle = ~(sweep_request | sweeping | search_waiting | searching | row_closed);
+  // A sweep touches only the banks, which no register write reaches, so it leaves the
+  // block idle and a run of protected table writes needs no wait between them.
+  assign idle = ~(search_waiting | searching | row_closed);
 
 endmodule

@@ -1,0 +1,65 @@
+# rcmd: build, test and sign-off
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD ?= build
+PYTHON ?= python3
+THREADS ?= 8
+
+include tools/tools.mk
+include mk/front.mk
+include mk/back.mk
+
+.PHONY: help model-test cases cases-check function xcheck equiv-placed early ci signoff
+
+help:
+	@echo "make ci          the checks of every landing (see README)"
+	@echo "make signoff     from a clean checkout to GDS, then sign-off"
+	@echo "make synth equiv floorplan place check-floorplan loop-report early xcheck"
+
+# Reference model and the cases it writes
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) model/make_cases.py tests/cases
+
+cases-check:
+	$(PYTHON) model/make_cases.py --check tests/cases
+
+# Bench on the RTL, through the sign-off command
+function:
+	signoff run signoff/rcmd.toml --only lock,design,bench --out $(BUILD)/signoff/function
+
+# Four-state simulation: no control output unknown after reset
+XCHECK_DIR = $(BUILD)/xcheck
+XCHECK_FILES = $(RTL_FILES) rtl/models/fakeregfile_128x64.sv rtl/models/fakeram_256x64.sv \
+	tb/models/ICGx1_ASAP7_75t_R.sv tests/xcheck/rcmd_xcheck_tb.sv
+
+xcheck:
+	mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(XCHECK_FILES) > $(XCHECK_DIR)/files.f
+	$(SIM_CMD) -f $(XCHECK_DIR)/files.f --top rcmd_xcheck_tb --seed 1 > $(XCHECK_DIR)/run.log 2>&1 \
+	  || { tail -20 $(XCHECK_DIR)/run.log; exit 1; }
+	@grep -q "^XCHECK PASS" $(XCHECK_DIR)/run.log || { tail -20 $(XCHECK_DIR)/run.log; exit 1; }
+	@grep "^XCHECK" $(XCHECK_DIR)/run.log
+
+# Equivalence of the placed, scan-stitched netlist with the RTL
+PLACED_NETLIST = $(BUILD)/flow/equiv_placed_in/rcmd.v
+
+$(PLACED_NETLIST): $(PNR_RESULTS)/3_place.odb scripts/write_netlist.tcl
+	mkdir -p $(@D)
+	DB_FILE=$< NETLIST_FILE=$@ $(PNR_TCL) scripts/write_netlist.tcl > $(@D)/write.log 2>&1 \
+	  || { tail -20 $(@D)/write.log; exit 1; }
+
+equiv-placed: place $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_DIR=$(BUILD)/flow/equiv_placed
+
+# Constraints and taps on the placed design
+early: place
+	signoff run signoff/rcmd.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+ci: model-test cases-check function xcheck synth place check-floorplan loop-report equiv-placed early
+
+signoff:
+	signoff run signoff/rcmd.toml --out $(BUILD)/signoff/rcmd
