@@ -253,3 +253,139 @@ Clock domain crossings
    * - core ready (out of reset and swept)
      - ``clk`` to ``hclk``
      - ``sync_2ff``
+
+Timing budget
+-------------
+
+Every stage is sized for about 700 ps of logic at the slow corner (SS, 0.63 V, 100 C):
+
+.. list-table:: One cycle, in ps
+   :header-rows: 1
+
+   * - item
+     - RVT
+     - LVT
+   * - period
+     - 1000
+     - 1000
+   * - setup uncertainty
+     - 30
+     - 30
+   * - OCV on data, 5% of about 700 ps
+     - 35
+     - 35
+   * - OCV on the unshared clock path, 5% of about 280 ps each side
+     - 28
+     - 28
+   * - skew between two branches, at most
+     - 80
+     - 80
+   * - scan flop clock-to-Q and setup
+     - 125
+     - 90
+   * - left for logic and wire
+     - about 700
+     - about 735
+
+The forwarding loop of ``hist_lane`` is the one path that can't be cut, so its flops and
+adder may use the faster thresholds. The share of SLVT cells stays at or below 35% of all
+cells, flops included. The SRAMs' read path (218 ps clock-to-output, 10% derate on their
+typical-only view) is registered at once in ``rd_q``.
+
+Ports are timed from the mean clock arrival at the registers, with the specification's
+budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - input delay
+     - output delay
+   * - ``coef_*``, ``blk_*``
+     - west
+     - clk
+     - 450 ps
+     - 400 ps (``coef_ready``)
+   * - ``la_*``
+     - north
+     - clk
+     - 550 ps
+     - 400 ps (``la_ready``)
+   * - ``md_*``, ``rq_*``
+     - east
+     - clk
+     -
+     - 400 ps
+   * - ``h*``
+     - south
+     - hclk
+     - 1000 ps
+     - 1000 ps
+   * - ``scan_*``, ``test_mode``
+     - south
+     - both
+     - 40% of the period
+     - 40% of the period
+
+``rst_n`` is asynchronous and is bounded by one core period. Its path through the reset
+synchronizer to ``coef_ready`` and ``la_ready`` then has 600 ps against the 400 ps output
+budget. ``hresetn`` is released on an ``hclk`` edge and is timed against ``hclk``. Every
+input is driven by ``BUFx2_ASAP7_75t_R`` and every output drives 5 fF, in both modes.
+
+Floorplan
+---------
+
+The outline follows from the synthesized area. At 8 candidates the cells take about
+9,700 um2 once the flops are scan flops, and the nine SRAMs 2,949 um2. At 54% starting
+utilization that is a core of about 23,500 um2, which at 1.4:1 gives 182.1 x 129.1 um,
+inside a die of 186.5 x 133.4 um.
+
+.. code-block:: text
+
+    north: la_ pins over the row store
+   +----------------------------------------------------------------+
+   | [H0]        [H1]        [H2]        [H3]          [row SRAM]   |
+   |                                                     row_store   |
+   | coef_intake   zero_qp and thresholds      row_search            |  east:
+   | west: coef_, blk_    block_count    mode_decision               |  md_, rq_
+   |                                                                  |
+   | [H4]        [H5]        [H6]        [H7]          ahb_bridge     |
+   +----------------------------------------------------------------+
+    south: scan_, test_mode, clk and resets at the centre, h* AHB
+
+The histogram SRAMs (8.36 x 33.6 um, every pin on the west edge on M4) stand upright in
+two rows of four against the north and south core edges, the southern row mirrored, each
+with its pins facing west into its lane's logic. The row SRAM (16.72 x 42 um) sits in the
+north-east corner with its pins facing west into ``row_store`` and ``row_search``. A 3 um
+band in front of each macro's pins is kept free of logic during placement and opened
+afterwards, for the hold buffers that the SRAMs' 50 ps hold times call for.
+
+Signals route on M2 to M7, and M1 is left to the cells' pins. The grid has M1 and M2
+rails, M5 and M6 straps, M7 straps that join M6 to M8, and an M8 and M9 mesh that carries
+the block's supply pins. The SRAMs' M4 supply pins are joined from M5.
+
+Clock
+-----
+
+``clk`` enters at the middle of the south edge. The tree builder balances every branch
+below the root, with every gated net listed, so that gated and free branches meet at one
+depth. Every register and SRAM clock pin is one clock gate deep. Insertion delay to every
+flop and SRAM clock pin is at most 350 ps at the slow corner, and the skew among them at
+most 80 ps. The farthest sink is about 93 + 129 um from the pin, and a gate adds 35 to
+60 ps. Registers on port paths stay within 30 ps of the mean arrival. The project's clock
+report measures insertion and skew with the SRAM pins included, which the sign-off
+figures leave out.
+
+``hclk`` enters beside it and clocks the bridge's fabric half only.
+
+Scan
+----
+
+Every flop is a mux-D scan flop (``SDFH*``), in 16 chains of 850 or 851 flops stitched by
+location after global placement. A chain that passes from ``hclk`` flops to ``clk`` flops
+goes through a lockup latch (``DLLx1``). The four flops of the reset synchronizers, which
+have an asynchronous reset, get a scan mux in front of D. Clock gates take ``scan_en`` on
+their test enable, so every register shifts in ``shift`` mode, where both clocks run at
+100 MHz.
