@@ -389,3 +389,9 @@ goes through a lockup latch (``DLLx1``). The four flops of the reset synchronize
 have an asynchronous reset, get a scan mux in front of D. Clock gates take ``scan_en`` on
 their test enable, so every register shifts in ``shift`` mode, where both clocks run at
 100 MHz.
+
+A tester holds ``test_mode`` and ``scan_en`` high and both resets released while it
+shifts: a reset held low stops the two chains that pass through the synchronizers. The
+two clocks are driven in phase, and the lockup latches cover ``hclk`` arriving up to half
+a period early. ASAP7's scan flop has only an inverting output, so a chain of odd length
+inverts its data; the project's chain trace reports each chain's length and inversion.
