@@ -53,6 +53,7 @@
     "top": "rcmd_tb",
     "files": [
       "tb/rcmd_scoreboard.sv",
+      "tb/rcmd_stimulus.sv",
       "tb/rcmd_tb.sv"
     ],
     "inc": [],
