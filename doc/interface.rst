@@ -272,7 +272,8 @@ row SRAM when that entry is free and the row search is not using the SRAM. The e
 ``row[7:0]`` in one-channel mode and ``{channel, row[5:0]}`` in four-channel mode, so the
 store is a ring of 256 rows, or four rings of 64. A record that waits for its entry holds
 back every later record, of every channel. The source can therefore run up to a ring
-ahead of the rows being searched, and no further. In four-channel mode it must also send
+ahead of the rows being searched, and no further. In one-channel mode that is 255 rows,
+because a record 256 rows ahead carries the open row's number and is stale. In four-channel mode it must also send
 the records in the order in which the rows will be searched, since a record waiting for
 one channel's entry stops the records of the others.
 
@@ -281,7 +282,8 @@ The row search of row ``r`` of channel ``c`` looks up row ``r+1`` of ``c``:
 * the entry is valid and holds row ``r+1``: the record is used and the entry freed;
 * the entry is free and the input register holds row ``r+1`` of ``c`` at the edge that
   ends the lookup's request cycle: the record is used from the register, which empties,
-  and it is never written;
+  and it is never written. The lookup is made 16 cycles after the row's last beat is
+  taken, so a record taken up to 15 cycles after that beat is still used;
 * otherwise the record ``DEFAULT_TARGET``, ``DEFAULT_RATIO`` is used and
   ``STATUS.la_missing`` is set. A valid entry that holds another row is left as it is.
 
@@ -520,7 +522,8 @@ Resets
 A core reset (``rst_n`` low) clears every ``clk`` register, the configuration and tables,
 the bucket state, the row QPs and every row SRAM entry's valid bit. After release the
 eight banks are swept to zero, 128 cycles, and ``STATUS.ready`` then rises. Until then
-``coef_ready`` and ``la_ready`` are low and a core access over AHB ends with ERROR. The
+``coef_ready`` is low and a core access over AHB ends with ERROR. ``la_ready`` rises a few
+cycles after the reset ends, since records go to the row SRAM and not to the banks. The
 fabric side keeps running and answers every access.
 
 A fabric reset (``hresetn`` low) clears the bridge's control state. The core keeps its

@@ -158,12 +158,15 @@ the drain reads ``W`` for both size classes first, then the smaller of ``L`` and
 and then the rest, which only clears. The same holds for the magnitude sums.
 
 One estimate unit, with four multipliers and a read of ``INV_STEP``, takes one candidate
-a cycle. The lookahead record is looked up in the row SRAM during the drain. The QP
-leaves about 106 cycles after the row's last beat at 8 candidates (114 at 12), against
-the 176 allowed, and intake restarts when the drain has cleared all 128 addresses, about
-136 cycles after the last beat.
+a cycle. The lookahead record is looked up in the row SRAM during the drain. The plan
+put the QP at about 106 cycles after the row's last beat at 8 candidates (114 at 12) and
+the bank clear at about 136. The design waits for the close token to pass the block
+counts and the mode decision before it drains, and splits every product of the estimate
+unit into its own stage, so the bench's workload run measures 120 cycles to the QP and a
+pause of 149 cycles from the last beat until intake restarts. Both are inside the 176
+allowed.
 
-.. list-table:: Row end at 8 candidates (12)
+.. list-table:: Row end at 8 candidates (12), as planned
    :header-rows: 1
 
    * - step
@@ -182,8 +185,8 @@ the 176 allowed, and intake restarts when the drain has cleared all 128 addresse
      - 136
 
 An 8Kp60 CTU row is 7680 x 64 luma samples plus half as many chroma, with two candidate
-residuals per sample: 184,320 beats. Pausing 136 cycles a row gives 7.99 coefficients a
-cycle, against the 7.9 required.
+residuals per sample: 184,320 beats. Pausing 149 cycles a row gives 7.9968 coefficients a
+cycle in the workload run, against the 7.9 required.
 
 Bank sweep
 ^^^^^^^^^^

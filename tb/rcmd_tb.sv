@@ -463,9 +463,10 @@ module rcmd_tb;
   endtask
 
   // One transfer; aborted is set when hresetn was low at an edge of the transfer
+  // With scramble set, hwdata changes after the first cycle of the data phase
   task automatic ahb_transfer(input bit write, input logic [11:0] addr, input logic [2:0] size,
-                              input logic [31:0] wdata, output logic [31:0] rdata,
-                              output bit error, output bit aborted);
+                              input logic [31:0] wdata, input bit scramble,
+                              output logic [31:0] rdata, output bit error, output bit aborted);
     bit first_error_cycle;
     int waits;
     aborted = 0;
@@ -510,6 +511,9 @@ module rcmd_tb;
       if (ahb_ready_seen === 1'b1) begin
         break;
       end
+      if (scramble) begin
+        hwdata <= ~wdata;
+      end
       first_error_cycle = ahb_resp_seen === 1'b1;
       waits++;
       if (waits > 400) begin
@@ -535,6 +539,7 @@ module rcmd_tb;
     logic [11:0] addr;
     logic [2:0] size;
     logic [31:0] wdata;
+    bit scramble;
     logic [31:0] rdata;
     bit error;
     bit aborted;
@@ -554,8 +559,8 @@ module rcmd_tb;
         @(ahb_edge);
       end
       command = ahb_commands.pop_front();
-      ahb_transfer(command.write, command.addr, command.size, command.wdata, command.rdata,
-                   command.error, command.aborted);
+      ahb_transfer(command.write, command.addr, command.size, command.wdata, command.scramble,
+                   command.rdata, command.error, command.aborted);
       ahb_results[ahb_completed] = command;
       ahb_completed++;
     end
@@ -563,13 +568,14 @@ module rcmd_tb;
 
   task automatic ahb_access(input bit write, input logic [11:0] addr, input logic [2:0] size,
                             input logic [31:0] wdata, output logic [31:0] rdata,
-                            output bit error, output bit aborted);
+                            output bit error, output bit aborted, input bit scramble = 0);
     ahb_command_t command;
     int ticket;
     command.write = write;
     command.addr = addr;
     command.size = size;
     command.wdata = wdata;
+    command.scramble = scramble;
     ticket = ahb_issued;
     ahb_issued++;
     ahb_commands.push_back(command);
@@ -811,8 +817,6 @@ module rcmd_tb;
     reg_write(ADDR_INIT_QP, 32'd32);
     reg_write(ADDR_CTRL, {30'd0, four_channel, 1'b1});
   endtask
-
-  // Stimulus
 
   // Tests
 
@@ -1489,6 +1493,16 @@ module rcmd_tb;
       bus_idle();
     end
     check_configuration("after IDLE and BUSY transfers", 0);
+
+    // Write data is taken in the first cycle of the data phase
+    ahb_access(1, ADDR_BUCKET_DRAIN, 3'd2, 32'h1357_9BDF, data, error, aborted, 1);
+    report::count();
+    if (error || aborted) begin
+      report::fail("write with hwdata changing after its first data cycle did not end OKAY");
+    end else begin
+      model.apply_write(ADDR_BUCKET_DRAIN, 32'h1357_9BDF);
+    end
+    reg_expect(ADDR_BUCKET_DRAIN, 32'h1357_9BDF, "BUCKET_DRAIN written with hwdata changing");
 
     // Sticky status bits and write one to clear
     reg_write(ADDR_CTRL, 32'd1);
