@@ -7,17 +7,21 @@
 module ahb_bridge (
   input  logic        hclk,
   input  logic        fabric_rst,
+  // The capture flops take hresetn as a synchronous reset, the synchronizers as an
+  // asynchronous one
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        hresetn,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        clk,
   input  logic        core_rst,
   input  logic        scan_en,
 
   input  logic        hsel,
   input  logic [11:0] haddr,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [1:0]  htrans,
   input  logic        hwrite,
   input  logic [2:0]  hsize,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]  htrans,
   input  logic [2:0]  hburst,
   input  logic [3:0]  hprot,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -61,6 +65,17 @@ module ahb_bridge (
     .data_out (core_ready_sync)
   );
 
+  // Reset of the bus outputs. Its bypass is tied off: through the bypass mux hresetn would
+  // reach hreadyout as a timed path, and its budgets at both ports leave no time for it.
+  logic bus_reset;
+
+  reset_sync u_bus_reset (
+    .clk       (hclk),
+    .arst_n    (hresetn),
+    .test_mode (1'b0),
+    .rst       (bus_reset)
+  );
+
   // Address phase capture
   logic       address_phase;
   logic       malformed;
@@ -97,7 +112,7 @@ module ahb_bridge (
       phase_write <= hwrite;
       phase_address <= haddr[11:2];
       phase_malformed <= malformed;
-      phase_in_reset <= address_phase & fabric_rst;
+      phase_in_reset <= address_phase & bus_reset;
     end
   end
 
@@ -109,6 +124,7 @@ module ahb_bridge (
   } step_t;
 
   step_t step;
+  logic  reset_window;
   logic  response_ready;
   logic  response_error;
   logic  response_pending;
@@ -177,21 +193,22 @@ module ahb_bridge (
 
   // Response to the bus
   logic response_clk;
-  logic reset_window;
 
   clock_gate u_response_gate (
     .clk         (hclk),
-    .enable      (address_phase | ~response_ready | response_error | ~hresetn),
+    .enable      (address_phase | ~response_ready | response_error | bus_reset | ~hresetn),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
 
-  // Reset from the pin with the capture flops, which they answer
+  // Reset from the pin with the capture flops, which they answer. While the reset window
+  // shows the slave ready, these flops act as ready too, so a reset pulse that misses every
+  // edge cannot leave them waiting on a transfer the bus has already ended.
   always_ff @(posedge response_clk) begin
     if (!hresetn) begin
       response_ready <= 1'b1;
       response_error <= 1'b0;
-    end else if (response_ready) begin
+    end else if (response_ready | reset_window) begin
       response_ready <= ~address_phase;
       response_error <= immediate_reject;
     end else begin
@@ -200,10 +217,10 @@ module ahb_bridge (
     end
   end
 
-  // The synchronized reset rises with hresetn, so the bus sees the slave ready from the
-  // moment hresetn falls and not from the next edge. An access taken while it was still
-  // high is the exception, because its data phase must stay stretched.
-  assign reset_window = fabric_rst & ~phase_in_reset;
+  // The bus reset rises with hresetn, so the bus sees the slave ready from the moment
+  // hresetn falls and not from the next edge. An access taken while it was still high is
+  // the exception, because its data phase must stay stretched.
+  assign reset_window = bus_reset & ~phase_in_reset;
   assign hreadyout = response_ready | reset_window;
   assign hresp = response_error & ~reset_window;
 
