@@ -9,6 +9,8 @@ THREADS ?= 8
 include tools/tools.mk
 include mk/front.mk
 include mk/back.mk
+include mk/finish.mk
+include mk/scan.mk
 
 .PHONY: help model-test cases cases-check function xcheck equiv-placed early ci signoff
 

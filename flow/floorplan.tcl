@@ -129,6 +129,17 @@ foreach inst $macros {
   $inst setLocation [expr {$x - $shift_x}] [expr {$y - $shift_y}]
 }
 
+# Macro pins sit on the left edge on M4, 24 nm short of the macros' own supply rails.
+# The router reaches them cleanly at one offset from the vertical tracks, which repeat
+# every 144 nm (three M5 pitches, four M3 pitches); at other offsets 850 spacing and
+# short violations stayed on M4.
+set track_period [expr {round(0.144 * $dbu)}]
+set pin_offset [expr {round(0.114 * $dbu)}]
+foreach inst $macros {
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x - ($x - $pin_offset) % $track_period}] $y
+}
+
 # Legal positions only
 foreach inst $macros {
   $inst setPlacementStatus FIRM

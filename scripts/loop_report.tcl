@@ -9,7 +9,13 @@ if {[info exists ::env(LOOP_SDC)]} {
   set constraints $::env(LOOP_SDC)
 }
 load_design $database $constraints
-estimate_parasitics -placement
+
+# Extracted parasitics on a routed database, else the placement estimate
+if {[info exists ::env(LOOP_SPEF)]} {
+  read_spef $::env(LOOP_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 set corner slow
 set lane_count 8

@@ -1,0 +1,78 @@
+# Clock tree; sourced before the tree is built and again after it
+
+# The platform prices clock wires at 51 ohm/um. The tree routes on M4 to M7, and M5
+# has 19.
+set_wire_rc -clock -layer M5
+
+# Before the tree. The SRAM clock pins stay on their gates: each has a gate of its
+# own, which the tree builder balances as a gated branch of the register tree. Parked
+# off their gates while the tree was built, they came back one weak gate stage behind
+# the registers, 190 ps late.
+if {![info exists ::clock_tree_hook_seen]} {
+  set ::clock_tree_hook_seen 1
+
+  # Every port but the clocks meets one buffer and nothing else. The scan ports are
+  # joined to their chains after the flow has buffered the ports, and some of them
+  # reach a flop or a gate directly.
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1
+        && [regexp {^(BUF|INV)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$name"]
+    set port_net [odb::dbNet_create $block "port_net_$name"]
+    $bterm disconnect
+    $bterm connect $port_net
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+    }
+    lassign [$bterm getFirstPinLocation] - x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr buffered
+  }
+  global_connect
+  puts "Clock tree: $buffered ports given a buffer of their own"
+  return
+}
+unset ::clock_tree_hook_seen
+
+# After the tree. Port budgets count from the mean arrival of the built tree, so the constraints are
+# read again now that it exists
+set ::clock_tree_built 1
+set ::scan_enable_free 1
+source $::env(RCMD_SDC_FILE)
+estimate_parasitics -placement
+
+# Setup repair; hold waits for the global routes
+repair_timing_helper -setup
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+foreach corner {slow fast} {
+  report_checks -path_delay min_max -scenes $corner -format end
+  report_clock_latency -scenes $corner
+}

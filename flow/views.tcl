@@ -1,0 +1,35 @@
+# Hand-off views of the final layout: Liberty for the one corner loaded, or the abstract
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set view_dir $::env(VIEW_DIR)
+set view_corner [lindex $::env(CORNERS) 0]
+set ::clock_tree_built 1
+
+# Abstract, and the functional constraints as timed here
+if {[info exists ::env(VIEW_KIND)] && $::env(VIEW_KIND) eq "abstract"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/rcmd.lef
+  source $::env(RCMD_SDC_FILE)
+  write_sdc $view_dir/rcmd.sdc
+  exit
+}
+
+# The model would count the neighbours' driving cell into every arc of its ports, so
+# the constraints are read without it
+set stream [open $::env(RCMD_SDC_FILE)]
+set constraints [read $stream]
+close $stream
+set undriven [file join $::env(OBJECTS_DIR) rcmd_views.sdc]
+set stream [open $undriven w]
+foreach line [split $constraints \n] {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    puts $stream $line
+  }
+}
+close $stream
+source $undriven
+
+set library [dict get {slow rcmd_ss fast rcmd_ff} $view_corner]
+write_timing_model -library_name $library -cell_name rcmd $view_dir/$library.lib
+report_checks -path_delay min_max -format end

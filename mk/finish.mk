@@ -1,0 +1,96 @@
+# Layout from the clock tree to GDS, and the views that go to chip integration
+
+FINISH_FLOW = $(PNR_CMD) --no-print-directory \
+	DESIGN_CONFIG=$(CURDIR)/flow/finish.mk \
+	WORK_HOME=$(abspath $(PNR_DIR)) \
+	SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) \
+	SDC_FILE=$(abspath $(PNR_SDC)) \
+	NUM_CORES=$(PNR_THREADS) \
+	PNR_CTS_ARGS="$(PNR_CTS_ARGS)"
+
+FINAL_DIR = $(PNR_DIR)/final
+VIEW_NAMES = rcmd.def rcmd.gds rcmd.lef rcmd_ss.lib rcmd_ff.lib rcmd.v rcmd.spef rcmd.sdc
+VIEWS = $(addprefix $(FINAL_DIR)/,$(VIEW_NAMES))
+
+.PHONY: cts global-route route final views clock-report cell-mix loop-report-final
+
+# The flow restarts a stage when its database is gone. A changed hook removes the
+# database of its own stage; a changed setting removes the clock tree's, since the
+# settings file and the router's options serve every stage from there on.
+$(PNR_RESULTS)/cts.stamp: flow/cts.tcl flow/finish.mk tools/tools.mk
+	rm -f $(PNR_RESULTS)/4_1_cts.odb
+	touch $@
+
+$(PNR_RESULTS)/route.stamp: flow/route.tcl constraints/rcmd_shift.sdc
+	rm -f $(PNR_RESULTS)/5_1_grt.odb
+	touch $@
+
+$(PNR_RESULTS)/final.stamp: flow/final.tcl
+	rm -f $(PNR_RESULTS)/6_1_fill.odb
+	touch $@
+
+cts: place $(PNR_RESULTS)/cts.stamp
+	$(FINISH_FLOW) $(FLOW_KEEP) cts
+	$(call write_def,4_cts.odb)
+
+global-route: cts $(PNR_RESULTS)/route.stamp
+	$(FINISH_FLOW) $(FLOW_KEEP) grt
+	$(call write_def,5_1_grt.odb)
+
+route: global-route
+	$(FINISH_FLOW) $(FLOW_KEEP) route
+	$(call write_def,5_route.odb)
+
+# Final database, DEF, netlist, SPEF and GDS
+final: route $(PNR_RESULTS)/final.stamp
+	$(FINISH_FLOW) $(FLOW_KEEP) finish
+
+# Liberty at each corner in a session of its own, so that neither view takes the
+# other's delays; then the abstract, the constraints and copies of the rest
+views: final
+	mkdir -p $(FINAL_DIR)
+	$(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow \
+	  CORNERS=slow VIEW_DIR=$(abspath $(FINAL_DIR))
+	$(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast \
+	  CORNERS=fast VIEW_DIR=$(abspath $(FINAL_DIR))
+	$(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_abstract \
+	  CORNERS=slow VIEW_DIR=$(abspath $(FINAL_DIR)) VIEW_KIND=abstract
+	cp $(PNR_RESULTS)/6_final.def $(FINAL_DIR)/rcmd.def
+	cp $(PNR_RESULTS)/6_final.gds $(FINAL_DIR)/rcmd.gds
+	cp $(PNR_RESULTS)/6_final.v $(FINAL_DIR)/rcmd.v
+	cp $(PNR_RESULTS)/6_final.spef $(FINAL_DIR)/rcmd.spef
+	ls -l $(VIEWS)
+
+# Insertion and skew at the slow corner, port registers at both; on the final
+# database with its extracted parasitics where that is newer than the tree
+clock-report: cts
+	database=4_cts.odb; spef=; \
+	if [ $(PNR_RESULTS)/6_final.odb -nt $(PNR_RESULTS)/4_cts.odb ]; then \
+	  database=6_final.odb; spef=CLOCK_SPEF=$(abspath $(PNR_RESULTS))/6_final.spef; \
+	fi; \
+	for corner in slow fast; do \
+	  $(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	    RUN_LOG_NAME_STEM=clock_report_$$corner CORNERS=$$corner \
+	    CLOCK_DB=$(abspath $(PNR_RESULTS))/$$database $$spef || exit 1; \
+	done
+
+# Starting utilization from the floorplan, SLVT share from the latest database of the
+# run
+cell-mix: floorplan
+	$(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/scripts/cell_mix.tcl \
+	  RUN_LOG_NAME_STEM=cell_mix_floorplan MIX_STAGE=floorplan
+	stage=floorplan; previous=2_floorplan.odb; \
+	for next in cts:4_cts.odb route:5_route.odb final:6_final.odb; do \
+	  if [ $(PNR_RESULTS)/$${next#*:} -nt $(PNR_RESULTS)/$$previous ]; then \
+	    stage=$${next%%:*}; previous=$${next#*:}; \
+	  fi; \
+	done; \
+	$(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/scripts/cell_mix.tcl \
+	  RUN_LOG_NAME_STEM=cell_mix_$$stage MIX_STAGE=$$stage
+
+# Forwarding loops on the routed database with its extracted parasitics
+loop-report-final: final
+	$(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/scripts/loop_report.tcl \
+	  RUN_LOG_NAME_STEM=loop_report_final CORNERS=slow \
+	  LOOP_DB=6_final.odb LOOP_SDC=6_final.sdc \
+	  LOOP_SPEF=$(abspath $(PNR_RESULTS))/6_final.spef
