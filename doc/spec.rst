@@ -222,17 +222,25 @@ per 16-bit word, lane pipelines on their valid, SRAMs on their read and write en
 Registers that run every cycle are gated by their stage's valid or the domain's run state.
 
 Each domain has a reset synchronizer, ``reset_sync``, of two flops that assert
-asynchronously and release on the clock. Every other register takes a synchronous reset
-from it, and every clock gate is enabled while its domain's reset is asserted, so gated
-registers see the reset. There are two exceptions in ``ahb_bridge``:
+asynchronously and release on the clock. Every control register takes a synchronous
+reset from it, and every clock gate is enabled while its domain's reset is asserted, so
+gated registers see the reset. Pipeline data registers that are only read under their
+stage's valid flag (the estimate unit's products and the lane adder tree, for example)
+have no reset, which the four-state reset check shows to be safe at the outputs. There
+are three exceptions in ``ahb_bridge``:
 
-* the address and data registers of the request to the core keep their values through a
-  fabric reset. Their gate is enabled only by registered ``hclk`` state, so that a reset
-  edge cannot load a new bus value into them while the core may still sample them;
-* the address-phase capture flops take a synchronous reset straight from ``hresetn``,
-  which is released on an ``hclk`` edge. An address phase in the first cycle after the
-  release is therefore taken, and its data phase is held with ``hreadyout`` low until the
-  synchronized reset has released.
+* the address and data registers of the request to the core, and the request level
+  itself, keep their values through a fabric reset. Their gate is enabled only by
+  registered ``hclk`` state, so that a reset edge cannot load a new bus value into them
+  while the core may still sample them. The ``hclk`` copies of the acknowledge and core
+  ready levels are not cleared either, so that the first access after the reset does not
+  take an old acknowledge as its own;
+* the address-phase capture flops and the response flops (``hreadyout``, ``hresp``) take
+  a synchronous reset straight from ``hresetn``, which is released on an ``hclk`` edge. An
+  address phase in the first cycle after the release is therefore taken, and its data
+  phase is held with ``hreadyout`` low until the synchronized reset has released;
+* a third synchronizer inside the bridge, not bypassed in test mode, makes ``hreadyout``
+  high as soon as ``hresetn`` falls, without a path through the test-mode bypass.
 
 ``coef_ready`` and ``la_ready`` are ANDed with the inverse of the synchronizer's output,
 which asserts together with ``rst_n``, so no beat is taken in the cycle that a reset
