@@ -49,6 +49,9 @@ set_timing_derate -late 1.10 -cell_delay
 # Clock gates whose enable is constant stay too
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 
+# The reset synchronizers' test bypass stays as the RTL builds it from kit cells
+set_dont_touch [get_cells -hierarchical -filter {ref_name =~ AO22x1* || ref_name =~ INVx1*} *reset*]
+
 synthesize -effort max -stages $out/stages
 
 # Reports at the sign-off derate
