@@ -485,6 +485,23 @@ module config_regs
     end
   end
 
-  assign core_ready = ~core_rst & banks_ready;
+  // Core ready from one register, so that a single foreign signal enters the bridge's
+  // synchronizer
+  logic ready_clk;
+
+  clock_gate u_ready_gate (
+    .clk         (clk),
+    .enable      (core_rst | (core_ready ^ banks_ready)),
+    .test_enable (scan_en),
+    .gated_clk   (ready_clk)
+  );
+
+  always_ff @(posedge ready_clk) begin
+    if (core_rst) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= banks_ready;
+    end
+  end
 
 endmodule

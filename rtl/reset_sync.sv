@@ -19,7 +19,28 @@ module reset_sync (
     end
   end
 
-  // Test mode takes the reset straight from the pin
-  assign rst = test_mode ? ~arst_n : second_stage;
+  // Test mode takes the reset straight from the pin. The bypass is built from kit cells so
+  // that synthesis adds no consensus term, which would carry the pin to every register in
+  // functional mode past the case analysis on test_mode.
+  logic pin_reset;
+  logic functional;
+
+  INVx1_ASAP7_75t_R u_pin_inverter (
+    .A (arst_n),
+    .Y (pin_reset)
+  );
+
+  INVx1_ASAP7_75t_R u_mode_inverter (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (pin_reset),
+    .B1 (functional),
+    .B2 (second_stage),
+    .Y  (rst)
+  );
 
 endmodule
