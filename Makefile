@@ -24,14 +24,14 @@ model-test:
 	$(PYTHON) -m pytest -q model
 
 cases:
-	$(PYTHON) model/make_cases.py tests/cases
+	$(PYTHON) model/make_cases.py --out tests/cases
 
 cases-check:
-	$(PYTHON) model/make_cases.py --check tests/cases
+	$(PYTHON) model/make_cases.py --check --out tests/cases
 
-# Bench on the RTL, through the sign-off command
+# Bench, coverage and mutants on the RTL, through the sign-off command
 function:
-	signoff run signoff/rcmd.toml --only lock,design,bench --out $(BUILD)/signoff/function
+	signoff run signoff/rcmd.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # Four-state simulation: no control output unknown after reset
 XCHECK_DIR = $(BUILD)/xcheck
@@ -61,7 +61,19 @@ equiv-placed: place $(PLACED_NETLIST)
 early: place
 	signoff run signoff/rcmd.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-ci: model-test cases-check function xcheck synth place check-floorplan loop-report equiv-placed early
+# Every step runs, and the last line counts them
+CI_STEPS = model-test cases-check function xcheck synth place check-floorplan loop-report equiv-placed early
+
+ci:
+	@passed=0; failed=0; failures=; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 signoff:
 	signoff run signoff/rcmd.toml --out $(BUILD)/signoff/rcmd

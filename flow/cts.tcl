@@ -29,6 +29,9 @@ if {![info exists ::clock_tree_hook_seen]} {
       continue
     }
     set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
     if {[llength $iterms] == 1
         && [regexp {^(BUF|INV)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
       continue

@@ -5,6 +5,7 @@ import argparse
 import copy
 import os
 import random
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -44,11 +45,20 @@ def inv_step_table():
     return [min(round(65536 * 2 ** (-qp / 6)), 0xFFFF) for qp in range(NUM_QPS)]
 
 
+def package_candidates():
+    """NUM_CANDIDATES as the RTL package sets it, so that the cases follow the design."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "rcmd_pkg.sv")
+    found = re.search(r"localparam\s+int\s+NUM_CANDIDATES\s*=\s*(\d+)\s*;", open(path).read())
+    if not found:
+        sys.exit(f"make_cases.py: no NUM_CANDIDATES in {path}")
+    return int(found[1])
+
+
 class Case:
     def __init__(self, name, seed):
         self.name = name
         self.random = random.Random(seed)
-        self.model = RcmdModel()
+        self.model = RcmdModel(package_candidates())
         self.writes = []
         self.beats = []
         self.records = []
