@@ -12,7 +12,7 @@ include mk/back.mk
 include mk/finish.mk
 include mk/scan.mk
 
-.PHONY: help model-test cases cases-check function xcheck equiv-placed early ci signoff
+.PHONY: FORCE help model-test cases cases-check function xcheck equiv-placed early ci signoff signoff-run pictures
 
 help:
 	@echo "make ci          the checks of every landing (see README)"
@@ -75,5 +75,33 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff:
-	signoff run signoff/rcmd.toml --out $(BUILD)/signoff/rcmd
+# From a clean checkout to GDS, then the sign-off command and the project's own checks
+SIGNOFF_STEPS = signoff-run clock-report cell-mix loop-report-final scan-sim xcheck
+
+signoff-run: views
+	signoff run signoff/rcmd.toml -j $(THREADS) --out $(BUILD)/signoff/rcmd
+
+signoff: views
+	@passed=0; failed=0; failures=; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Pictures of the placed and the final layout
+PICTURE_DIR = $(BUILD)/pictures
+
+pictures:
+	mkdir -p $(PICTURE_DIR)
+	for stage in 3_place 6_final; do \
+	  def=$(PNR_RESULTS)/$$stage.def; [ -f $$def ] || def=$(PNR_RESULTS)/$$stage.odb.def; \
+	  PICTURE_DEF=$$def PICTURE_PNG=$(PICTURE_DIR)/$$stage.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit scripts/picture.tcl > $(PICTURE_DIR)/$$stage.log 2>&1 || exit 1; \
+	done
+	PICTURE_DEF=$(PNR_RESULTS)/6_final.def PICTURE_PNG=$(PICTURE_DIR)/6_final_clock.png PICTURE_CLOCK=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/picture.tcl > $(PICTURE_DIR)/clock.log 2>&1
+	ls -l $(PICTURE_DIR)/*.png

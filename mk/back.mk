@@ -27,8 +27,10 @@ FLOW_KEEP = $(foreach file,$(FLOW_INPUTS),-o $(file))
 # The netlist and constraints go in as the flow's synthesis result. The layout times
 # the scan enable, so that it gets a buffer tree and the shift paths get hold repair.
 # A new input or script removes the first database, and every later stage follows.
-$(PNR_RESULTS)/inputs.stamp: $(PNR_NETLIST) $(PNR_SDC) flow/config.mk flow/floorplan.tcl flow/pins.tcl \
-  flow/pdn.tcl flow/scan_insert.tcl flow/scan_stitch.tcl
+$(BUILD)/stamps/place.sha: $(PNR_NETLIST) FORCE
+	@scripts/content_stamp.sh $@ $(PNR_NETLIST) $(PNR_SDC) flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_insert.tcl flow/scan_stitch.tcl
+
+$(PNR_RESULTS)/inputs.stamp: $(BUILD)/stamps/place.sha
 	mkdir -p $(@D)
 	cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
 	printf 'set ::scan_enable_free 1\nsource %s\n' $(abspath $(PNR_SDC)) > $(PNR_RESULTS)/1_2_yosys.sdc

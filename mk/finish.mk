@@ -17,15 +17,24 @@ VIEWS = $(addprefix $(FINAL_DIR)/,$(VIEW_NAMES))
 # The flow restarts a stage when its database is gone. A changed hook removes the
 # database of its own stage; a changed setting removes the clock tree's, since the
 # settings file and the router's options serve every stage from there on.
-$(PNR_RESULTS)/cts.stamp: flow/cts.tcl flow/finish.mk tools/tools.mk
+$(BUILD)/stamps/cts.sha: FORCE
+	@scripts/content_stamp.sh $@ flow/cts.tcl flow/finish.mk tools/tools.mk
+
+$(BUILD)/stamps/route.sha: FORCE
+	@scripts/content_stamp.sh $@ flow/route.tcl constraints/rcmd_shift.sdc
+
+$(BUILD)/stamps/final.sha: FORCE
+	@scripts/content_stamp.sh $@ flow/final.tcl
+
+$(PNR_RESULTS)/cts.stamp: $(BUILD)/stamps/cts.sha
 	rm -f $(PNR_RESULTS)/4_1_cts.odb
 	touch $@
 
-$(PNR_RESULTS)/route.stamp: flow/route.tcl constraints/rcmd_shift.sdc
+$(PNR_RESULTS)/route.stamp: $(BUILD)/stamps/route.sha
 	rm -f $(PNR_RESULTS)/5_1_grt.odb
 	touch $@
 
-$(PNR_RESULTS)/final.stamp: flow/final.tcl
+$(PNR_RESULTS)/final.stamp: $(BUILD)/stamps/final.sha
 	rm -f $(PNR_RESULTS)/6_1_fill.odb
 	touch $@
 

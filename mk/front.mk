@@ -13,7 +13,10 @@ EQUIV_WALL ?= 1800
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl design.json
+$(BUILD)/stamps/synth.sha: FORCE
+	@scripts/content_stamp.sh $@ $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl design.json
+
+$(SYNTH_NETLIST): $(BUILD)/stamps/synth.sha
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_THREADS=$(THREADS) $(SYNTH_CMD) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
