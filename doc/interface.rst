@@ -523,7 +523,9 @@ A core reset (``rst_n`` low) clears every ``clk`` register, the configuration an
 the bucket state, the row QPs and every row SRAM entry's valid bit. After release the
 eight banks are swept to zero, 128 cycles, and ``STATUS.ready`` then rises. Until then
 ``coef_ready`` is low and a core access over AHB ends with ERROR. ``la_ready`` rises a few
-cycles after the reset ends, since records go to the row SRAM and not to the banks. The
+cycles after the reset ends, since records go to the row SRAM and not to the banks, and
+in ``test_mode``, where the pin resets the logic directly, in the first cycle after
+``rst_n`` rises. The
 fabric side keeps running and answers every access.
 
 A fabric reset (``hresetn`` low) clears the bridge's control state. The core keeps its

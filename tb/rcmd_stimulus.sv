@@ -176,6 +176,65 @@ package rcmd_stimulus;
       end
     endfunction
 
+    // Every lane hits one bin with -32768 until its sum passes 2^28, then at distances 2 to 5
+    // between hits on two other bins
+    function void push_large_sum_row(logic [7:0] row, int long_beats, int mixed_beats,
+                                     logic [15:0] other_low, logic [15:0] other_high);
+      int total;
+      total = long_beats + mixed_beats;
+      for (int index = 0; index < total; index++) begin
+        beat_t beat;
+        int pair;
+        pair = index / 256;
+        beat = descriptor((index / 128) % 2, 2'd3, 0, row, pair == (total - 1) / 256);
+        beat.hdr_bits = 0;
+        for (int lane = 0; lane < 8; lane++) begin
+          int distance;
+          int step;
+          if (index < long_beats) begin
+            beat.data[16*lane +: 16] = 16'h8000;
+          end else begin
+            step = index - long_beats;
+            distance = 2 + (step / 32) % 4;
+            if ((step + lane) % distance == 0) begin
+              beat.data[16*lane +: 16] = 16'h8000;
+            end else if ((step + lane) % distance == 1) begin
+              beat.data[16*lane +: 16] = other_low;
+            end else begin
+              beat.data[16*lane +: 16] = 16'(-other_high);
+            end
+          end
+        end
+        beat.last = (index % 128) == 127;
+        push_beat(beat);
+      end
+    endfunction
+
+    // One pair at a row QP: candidate 0 loses on its SATD, and candidate 1 has every lane
+    // at a threshold minus one and at the threshold, alternately signed
+    function void push_threshold_row(logic [7:0] row, logic [15:0] threshold);
+      beat_t beat;
+      beat = descriptor(0, 2'd0, 0, row, 1);
+      beat.hdr_bits = 0;
+      beat.satd = 24'hFF_FFFF;
+      for (int i = 0; i < 2; i++) begin
+        beat.last = i == 1;
+        push_beat(beat);
+      end
+      beat = descriptor(1, 2'd0, 0, row, 1);
+      beat.hdr_bits = 0;
+      beat.satd = 0;
+      for (int i = 0; i < 2; i++) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          logic [15:0] magnitude;
+          magnitude = (i == 0) ? threshold - 16'd1 : threshold;
+          beat.data[16*lane +: 16] = ((lane + i) % 2) ? 16'(-magnitude) : magnitude;
+        end
+        beat.last = i == 1;
+        push_beat(beat);
+      end
+    endfunction
+
     // Two blocks of 16 beats with magnitudes spread over the whole table
     function void push_spread_row(logic [7:0] row);
       for (int i = 0; i < 32; i++) begin

@@ -1080,6 +1080,27 @@ module rcmd_tb;
     ready_check = 0;
     finish_stream("stalls");
     stim.stall_percent = 0;
+    threshold_sweep(8'(rows));
+  endtask
+
+  // One row at each row QP P, with magnitudes at THRESHOLD[P] - 1 and THRESHOLD[P] in every
+  // lane. A wrong zero QP moves a count across P or P - 1, which the winner's cost, the
+  // chosen QP or FULLNESS shows.
+  task automatic threshold_sweep(logic [7:0] first_row);
+    reg_write(ADDR_CTRL, 32'd0);
+    wait_idle();
+    reg_write(ADDR_BUCKET_SIZE, 32'hFFFF_FFFF);
+    reg_write(ADDR_BUCKET_DRAIN, 32'd0);
+    for (int qp = 0; qp < 64; qp++) begin
+      reg_write(ADDR_INIT_QP, 32'(qp));
+      reg_write(ADDR_CTRL, 32'd1);
+      stim.push_threshold_row(first_row + 8'(qp), model.threshold[qp]);
+      wait_stream_done();
+      reg_write(ADDR_CTRL, 32'd0);
+      wait_idle();
+      reg_expect(ADDR_FULLNESS, model.fullness[0], $sformatf("FULLNESS after the row at QP %0d", qp));
+    end
+    finish_stream("threshold sweep");
   endtask
 
   // Four channels interleaved, with stalls
@@ -1134,10 +1155,11 @@ module rcmd_tb;
     logic [31:0] status;
     bit error;
 
-    // A full ring ahead across the wrap of the running row number
+    // A full ring ahead across the wrap of the running row number, then the entries of
+    // rows 141 to 162 used again
     configure(32'h0100_0000, 32'h0000_2000, 32'h0000_2000);
-    rows = 262;
-    start = 8'd250;
+    rows = 278;
+    start = 8'd140;
     for (int j = 1; j <= rows; j++) begin
       longint wait_beats;
       wait_beats = (j <= 255) ? 1 : 4 * (j - 255) + 1;
@@ -1357,6 +1379,14 @@ module rcmd_tb;
       stim.push_forwarding_row(8'(r), 0);
       finish_stream($sformatf("random stream on three bins, row %0d", r));
     end
+
+    // Sums past 2^28 in every lane, forwarded at every distance. At row QP 60 bin 63 is in
+    // the candidate window, so the drained sums reach the estimate and not only the clear.
+    reg_write(ADDR_CTRL, 32'd0);
+    reg_write(ADDR_INIT_QP, 32'd60);
+    reg_write(ADDR_CTRL, 32'd1);
+    stim.push_large_sum_row(8'd10, 8192, 256, 16'd250, 16'd350);
+    finish_stream("sums past 2^28");
   endtask
 
   // Configuration registers
@@ -1730,6 +1760,98 @@ module rcmd_tb;
     reg_write(ADDR_CTRL, 32'd1);
     traffic(8'd4, 1, 100);
     finish_stream("traffic after the fabric resets");
+    test_mode_resets();
+  endtask
+
+  // In test mode the pins reset the logic directly, so a fabric reset of one hclk edge
+  // clears the bridge at once. A read in the first cycle after it must see its own data.
+  task automatic test_mode_resets();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    longint beats_before;
+
+    @(posedge clk);
+    test_mode <= 1'b1;
+    reg_write(ADDR_CTRL, 32'd0);
+    reg_write(ADDR_DEFAULT_TARGET, 32'h0000_5A5A);
+    for (int offset = 0; offset < 16; offset++) begin
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      old_value = model.bucket_size;
+      new_value = 32'hC3C3_0000 | 32'(offset);
+      fork
+        ahb_access(1, ADDR_BUCKET_SIZE, 3'd2, new_value, data, error, aborted);
+        begin
+          // The write's data phase starts at the third edge
+          @(ahb_edge);
+          repeat (2 + offset / 2) @(ahb_edge);
+          #(hclk_period_ns * ((offset % 2) ? 0.7 : 0.2));
+          hresetn = 1'b0;
+          #(hclk_period_ns * 0.1);
+          report::count();
+          if (hreadyout !== 1'b1) begin
+            report::fail("hreadyout not high right after hresetn fell in test mode");
+          end
+          @(ahb_edge);
+          hresetn <= 1'b1;
+          hsel <= 1'b1;
+          haddr <= ADDR_DEFAULT_TARGET;
+          htrans <= 2'b10;
+          hwrite <= 1'b0;
+          hsize <= 3'd2;
+          @(ahb_edge);
+          report::count();
+          if (ahb_ready_seen !== 1'b1) begin
+            report::fail("test mode: hreadyout low in the first cycle after hresetn rose");
+          end
+          bus_idle();
+          do begin
+            @(ahb_edge);
+          end while (ahb_ready_seen !== 1'b1);
+          report::count();
+          if (ahb_resp_seen !== 1'b0 || ahb_rdata_seen !== 32'h0000_5A5A) begin
+            report::fail($sformatf("test mode: read in the first cycle after fabric reset %0d: resp %0d data %0h",
+                           offset, ahb_resp_seen, ahb_rdata_seen));
+          end
+        end
+      join
+      reg_read(ADDR_BUCKET_SIZE, data, error);
+      report::count();
+      if (error) begin
+        report::fail("test mode: BUCKET_SIZE read after a fabric reset ended ERROR");
+      end else if (data === new_value) begin
+        model.apply_write(ADDR_BUCKET_SIZE, new_value);
+      end else if (data !== old_value) begin
+        report::fail($sformatf("test mode: write cut by a fabric reset left %0h, neither %0h nor %0h",
+                       data, old_value, new_value));
+      end
+    end
+    check_configuration("test mode, after fabric resets", 0);
+
+    // Core reset in mid-row, then a row through the block
+    reg_write(ADDR_CTRL, 32'd1);
+    beats_before = beats_taken;
+    traffic(8'd8, 1, 400);
+    while (beats_taken < beats_before + 100) begin
+      @(posedge clk);
+    end
+    core_reset_pulse(4);
+    stim.beats.delete();
+    stim.records.delete();
+
+    // The input register is empty, so la_ready follows the pin at once
+    @(posedge clk);
+    report::count();
+    if (la_ready !== 1'b1) begin
+      report::fail("test mode: la_ready low in the first cycle after rst_n rose");
+    end
+    wait_ready();
+    check_configuration("test mode, after a core reset", 0);
+    check_state("test mode, after a core reset");
+    configure(32'h0100_0000, 32'h0000_4000, 32'h0000_4000, 0, 0);
+    traffic(8'd12, 1, 100);
+    finish_stream("test mode, rows after a core reset");
   endtask
 
   // Pairing errors, a lost last pair and a discarded row
