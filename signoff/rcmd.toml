@@ -48,7 +48,8 @@ reason = "the size class is blk_size[1]; AHB-Lite SEQ and NONSEQ are alike, and 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_bridge.request_level", "u_ahb_bridge.acknowledge_level", "u_config.core_ready"]
-reason = "the four-phase request and acknowledge levels and the core's ready level, each through a two-flop synchronizer"
+gated_by = ["u_core_reset.second_stage"]
+reason = "the four-phase request and acknowledge levels and the core's ready level, each through a two-flop synchronizer; the core-side synchronizer takes the synchronized core reset as its clear"
 
 [[crossing]]
 scheme = "qualified"
