@@ -4,7 +4,7 @@
 set -euo pipefail
 stamp=$1
 shift
-digest=$(sha256sum "$@" | sha256sum | cut -c1-64)
+digest=$(sha256sum "$@" | cut -d" " -f1 | sha256sum | cut -c1-64)
 if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$digest" ]; then
   mkdir -p "$(dirname "$stamp")"
   echo "$digest" > "$stamp"
