@@ -39,20 +39,18 @@ if {![info exists ::clock_tree_hook_seen]} {
     set name [string map {[ _ ] _} [$bterm getName]]
     set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$name"]
     set port_net [odb::dbNet_create $block "port_net_$name"]
+    # The port keeps its own net, whose name the netlist ties to the port; the cells on
+    # it move to the far side of the buffer
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-      # The port keeps its own net, whose name the netlist ties to the port; the loads
-      # move behind the buffer
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $port_net
-      }
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $port_net
     } else {
-      $bterm disconnect
-      $bterm connect $port_net
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $port_net
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $net
     }
     lassign [$bterm getFirstPinLocation] - x y
     $buffer setLocation $x $y
