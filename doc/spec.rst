@@ -406,3 +406,14 @@ shifts: a reset held low stops the two chains that pass through the synchronizer
 two clocks are driven in phase, and the lockup latches cover ``hclk`` arriving up to half
 a period early. ASAP7's scan flop has only an inverting output, so a chain of odd length
 inverts its data; the project's chain trace reports each chain's length and inversion.
+
+Power and IR drop
+-----------------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. The static drop must stay
+within 3% of the supply on each rail at the workload's power, taking 4 mW for each
+histogram SRAM and 3 mW for the row SRAM, so 35 mW for the nine macros. At the typical
+corner (0.7 V) that is 21 mV. The M8 and M9 mesh carries the current from the block's
+pins on M9 down to the M5 and M6 straps and the rails; the SRAMs, which draw most of it,
+are joined from M5 over their M4 supply pins. The chip's grid drop comes on top of the
+block's, so the chip budget for the feed to the block must leave room for it.
