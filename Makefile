@@ -12,7 +12,7 @@ include mk/back.mk
 include mk/finish.mk
 include mk/scan.mk
 
-.PHONY: FORCE help model-test cases cases-check function xcheck equiv-placed early ci signoff signoff-run pictures
+.PHONY: FORCE bench-sim help model-test cases cases-check function xcheck equiv-placed early ci signoff signoff-run pictures
 
 help:
 	@echo "make ci          the checks of every landing (see README)"
@@ -35,8 +35,10 @@ function:
 
 # Four-state simulation: no control output unknown after reset
 XCHECK_DIR = $(BUILD)/xcheck
+KIT_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_*.v \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_*.v)
 XCHECK_FILES = $(RTL_FILES) rtl/models/fakeregfile_128x64.sv rtl/models/fakeram_256x64.sv \
-	tb/models/ICGx1_ASAP7_75t_R.sv tests/xcheck/rcmd_xcheck_tb.sv
+	tb/models/ICGx1_ASAP7_75t_R.sv $(KIT_CELL_MODELS) tests/xcheck/rcmd_xcheck_tb.sv
 
 xcheck:
 	mkdir -p $(XCHECK_DIR)
@@ -105,3 +107,17 @@ pictures:
 	PICTURE_DEF=$(PNR_RESULTS)/6_final.def PICTURE_PNG=$(PICTURE_DIR)/6_final_clock.png PICTURE_CLOCK=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/picture.tcl > $(PICTURE_DIR)/clock.log 2>&1
 	ls -l $(PICTURE_DIR)/*.png
+
+# One bench run in the four-state simulator, e.g. make bench-sim TEST=config
+TEST ?= workload
+BENCH_FILES = $(RTL_FILES) rtl/models/fakeregfile_128x64.sv rtl/models/fakeram_256x64.sv \
+	tb/models/ICGx1_ASAP7_75t_R.sv $(KIT_CELL_MODELS) \
+	$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+bench-sim:
+	mkdir -p $(BUILD)/bench-sim
+	printf '%s\n' $(BENCH_FILES) > $(BUILD)/bench-sim/files.f
+	$(SIM_CMD) $(SIM_THREAD_ARGS) -f $(BUILD)/bench-sim/files.f --top rcmd_tb +test=$(TEST) +period_ns=1 \
+	  > $(BUILD)/bench-sim/$(TEST).log 2>&1 || { tail -20 $(BUILD)/bench-sim/$(TEST).log; exit 1; }
+	@tail -3 $(BUILD)/bench-sim/$(TEST).log
+	@tail -1 $(BUILD)/bench-sim/$(TEST).log | grep -q "BENCH PASS"
