@@ -87,15 +87,14 @@ module row_search_estimate
   logic [1:0][31:0]                  step_product;
   logic [1:0][TOTAL_SUM_WIDTH-1:0]   sum_at_4;
 
-  // Stage 5 registers
+  // Stage 5 registers. The scaled step is held in one copy for each partial product, so
+  // that no bit fans out to more than one 11-bit slice of the magnitude.
   logic [1:0][42:0]                  count_bits;
-  logic [1:0][15:0]                  scaled_step;
+  logic [1:0][3:0][15:0]             scaled_step;
   logic [1:0][TOTAL_SUM_WIDTH-1:0]   sum_at_5;
 
   // Stage 6 registers
-  logic [1:0][31:0]                  sum_product_0;
-  logic [1:0][31:0]                  sum_product_1;
-  logic [1:0][26:0]                  sum_product_2;
+  logic [1:0][3:0][26:0]             sum_product;
   logic [43:0]                       count_total_at_6;
 
   // Stage 7 registers
@@ -182,24 +181,28 @@ module row_search_estimate
     for (int size_class = 0; size_class < 2; size_class++) begin
       count_bits[size_class] <= 43'(count_low_product[size_class])
                               + {count_high_product[size_class], 16'd0};
-      scaled_step[size_class] <= step_product[size_class][31:16]
-                               + 16'(step_product[size_class][15]);
+      for (int slice = 0; slice < 4; slice++) begin
+        scaled_step[size_class][slice] <= step_product[size_class][31:16]
+                                        + 16'(step_product[size_class][15]);
+      end
       sum_at_5[size_class] <= sum_at_4[size_class];
     end
 
-    // Stage 6: partial products of the magnitude term
+    // Stage 6: partial products of the magnitude term, in 11-bit slices
     for (int size_class = 0; size_class < 2; size_class++) begin
-      sum_product_0[size_class] <= scaled_step[size_class] * sum_at_5[size_class][15:0];
-      sum_product_1[size_class] <= scaled_step[size_class] * sum_at_5[size_class][31:16];
-      sum_product_2[size_class] <= scaled_step[size_class] * sum_at_5[size_class][42:32];
+      sum_product[size_class][0] <= scaled_step[size_class][0] * sum_at_5[size_class][10:0];
+      sum_product[size_class][1] <= scaled_step[size_class][1] * sum_at_5[size_class][21:11];
+      sum_product[size_class][2] <= scaled_step[size_class][2] * sum_at_5[size_class][32:22];
+      sum_product[size_class][3] <= 27'(scaled_step[size_class][3] * sum_at_5[size_class][42:33]);
     end
     count_total_at_6 <= 44'(count_bits[0]) + 44'(count_bits[1]);
 
     // Stage 7
     for (int size_class = 0; size_class < 2; size_class++) begin
-      sum_bits[size_class] <= 59'(sum_product_0[size_class])
-                            + {11'd0, sum_product_1[size_class], 16'd0}
-                            + {sum_product_2[size_class], 32'd0};
+      sum_bits[size_class] <= 59'(sum_product[size_class][0])
+                            + 59'({sum_product[size_class][1], 11'd0})
+                            + 59'({sum_product[size_class][2], 22'd0})
+                            + 59'({sum_product[size_class][3], 33'd0});
     end
     count_total_at_7 <= count_total_at_6;
 
