@@ -1,0 +1,55 @@
+Runs
+====
+
+One line for each run that decided something. Slack is at the slow corner with OCV and
+uncertainty, in ps; hold is the worst hold slack at the fast corner once the tree is
+built. Area is standard-cell area in um2, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - :doc:`01_first_synthesis`
+     - 0518fc2
+     - synthesis
+     - -87
+     - -7261
+     -
+     -
+     -
+     - 8692
+   * - :doc:`02_first_placement`
+     - 0518fc2
+     - global placement, scan stitched
+     - -43.6
+     - -923
+     - -3.6 (ideal clocks)
+     - 0
+     -
+     - 10220
+   * - :doc:`03_first_full_pass`
+     - b6bd94b
+     - GDS, whole sign-off (FAIL, 6 checks)
+     - +22.0
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 11020
+   * - :doc:`04_scan_ports_and_estimate`
+     - 00d2bb0
+     - GDS, sign-off in part
+     - -8.8 placed, +20.6 routed
+     - -17 placed, 0 routed
+     - +6.8
+     - 0
+     - 0
+     - 11419
