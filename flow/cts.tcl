@@ -57,8 +57,19 @@ if {![info exists ::clock_tree_hook_seen]} {
     $buffer setPlacementStatus PLACED
     incr buffered
   }
+  # A net that bears a port's name but not the port would be taken for the port in a
+  # netlist. Placement's repairs can leave the scan outputs' old constant so named.
+  set renamed 0
+  foreach bterm [$block getBTerms] {
+    set namesake [$block findNet [$bterm getName]]
+    if {$namesake ne "NULL" && $namesake ne [$bterm getNet]} {
+      $namesake rename "[string map {[ _ ] _} [$bterm getName]]inner"
+      incr renamed
+    }
+  }
+
   global_connect
-  puts "Clock tree: $buffered ports given a buffer of their own"
+  puts "Clock tree: $buffered ports given a buffer of their own, $renamed nets renamed off port names"
   return
 }
 unset ::clock_tree_hook_seen

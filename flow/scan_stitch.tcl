@@ -173,6 +173,11 @@ for {set i 0} {$i < $chain_count} {incr i} {
     $port disconnect
     $port connect $net
   }
+  # A constant net that keeps other loads must not keep the port's name, which a netlist
+  # would take for the port itself
+  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [$tied getName] eq [$port getName]} {
+    $tied rename "scan_out_${i}_constant"
+  }
   if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
     set loads 0
     set ties {}
