@@ -349,9 +349,9 @@ Floorplan
 ---------
 
 The outline follows from the synthesized area. At 8 candidates the cells take about
-9,700 um2 once the flops are scan flops, and the nine SRAMs 2,949 um2. At 54% starting
-utilization that is a core of about 23,500 um2, which at 1.4:1 gives 182.1 x 129.1 um,
-inside a die of 186.5 x 133.4 um.
+9,920 um2 once the flops are scan flops, and the nine SRAMs 2,949 um2. At 54% starting
+utilization that is a core of about 23,840 um2, which at 1.4:1 gives 183.55 x 129.87 um,
+inside a die of 187.87 x 134.19 um. This outline is frozen with the RTL.
 
 .. code-block:: text
 
