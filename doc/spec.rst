@@ -394,7 +394,7 @@ figures leave out.
 Scan
 ----
 
-Every flop is a mux-D scan flop (``SDFH*``), in 16 chains of 850 or 851 flops stitched by
+Every flop is a mux-D scan flop (``SDFH*``), in 16 chains of 859 flops stitched by
 location after global placement. A chain that passes from ``hclk`` flops to ``clk`` flops
 goes through a lockup latch (``DLLx1``). The four flops of the reset synchronizers, which
 have an asynchronous reset, get a scan mux in front of D. Clock gates take ``scan_en`` on

@@ -68,7 +68,7 @@ Every check of the bench was seen to fail on a deliberate fault in a copy (a cos
 one, the tie rule reversed, fullness off by one, a lost update, a missing flag, tighter
 latency and throughput bounds, a wrong line in a case file).
 
-Through the sign-off command (``build/signoff/full1``) all runs passed in about 30 s of
+Through the sign-off command (``build/signoff/full6``) all runs passed in about 32 s of
 simulation, coverage passed, and the mutant check caught 28 of 30 mutants of the main
 draw and 19 of 20 of the control draw.
 

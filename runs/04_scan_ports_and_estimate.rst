@@ -31,7 +31,10 @@ Two faults came from the scan ports:
   the port, so the first flop read the end of chain 0: the ``drivers`` fault on
   ``scan_out[0]`` and the ``equiv`` and ``rtl`` misses were one cause. The project's own
   equivalence check, which pairs nets by connection and not by name, proved the same
-  netlist equal to the RTL. The stitcher now renames such a net.
+  netlist equal to the RTL. A rename in the stitcher did not hold, because placement's
+  repairs later moved the name again; the clock-tree hook now renames every net that
+  bears a port's name without the port, and ``equiv`` passed on the next layout (see
+  :doc:`05_second_full_pass`).
 
 The worst placed path had grown to -69 ps: the estimate unit's scaled step fanned out to
 43 multiplier inputs and fed three 16 x 16 products in one cycle. It now feeds four

@@ -53,3 +53,12 @@ built. Area is standard-cell area in um2, macros excluded.
      - 0
      - 0
      - 11419
+   * - :doc:`05_second_full_pass`
+     - c6e8569
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +29.5
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 11291
