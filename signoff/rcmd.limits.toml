@@ -105,3 +105,8 @@ min = 7.9
 [[goal]]
 figure = "bench_max_rowqp_latency_cycles"
 max = 176
+
+# Outline frozen with the RTL: 1.4:1 at 54% starting utilization, die 187.87 x 134.19 um.
+[[goal]]
+figure = "die_area_um2"
+max = 25210
