@@ -74,7 +74,10 @@ if {![info exists ::clock_tree_hook_seen]} {
 }
 unset ::clock_tree_hook_seen
 
-# After the tree. Port budgets count from the mean arrival of the built tree, so the constraints are
+# After the tree. The scan chains are put in leaf order first.
+source [file join [file dirname [info script]] scan_order.tcl]
+
+# Port budgets count from the mean arrival of the built tree, so the constraints are
 # read again now that it exists
 set ::clock_tree_built 1
 set ::scan_enable_free 1

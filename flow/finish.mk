@@ -14,6 +14,12 @@ export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets -ap
 # The hook repairs timing, once the constraints see the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# Hold repair may take the delay cells (HB1xp67 to HB4xp67), which placement bars with
+# every other *xp* cell. From the tree on, the other *xp* cells are barred by name.
+KIT_XP_CELLS = $(shell sed -n 's/^MACRO \([A-Za-z0-9]*xp[0-9]*_ASAP7_75t_S\{0,1\}[RL]\)$$/\1/p' \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_[RL]_1x_*.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_*.lef)
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(filter-out HB%,$(KIT_XP_CELLS)) SDF* ICG* DFFHQx4_ASAP7*
+
 # Global route, with setup and hold repaired on its wires in both modes. Hold binds at
 # the fast corner, and keeps a margin for extraction and for sign-off's one corner a
 # session.

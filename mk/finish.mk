@@ -18,7 +18,7 @@ VIEWS = $(addprefix $(FINAL_DIR)/,$(VIEW_NAMES))
 # database of its own stage; a changed setting removes the clock tree's, since the
 # settings file and the router's options serve every stage from there on.
 $(BUILD)/stamps/cts.sha: FORCE
-	@scripts/content_stamp.sh $@ flow/cts.tcl flow/finish.mk tools/tools.mk
+	@scripts/content_stamp.sh $@ flow/cts.tcl flow/scan_order.tcl flow/finish.mk tools/tools.mk
 
 $(BUILD)/stamps/route.sha: FORCE
 	@scripts/content_stamp.sh $@ flow/route.tcl constraints/rcmd_shift.sdc
