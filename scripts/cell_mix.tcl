@@ -69,6 +69,67 @@ if {$stage eq "floorplan" && abs($utilization - $target_utilization) > $utilizat
   failure [format "starting utilization %.1f%%, not %.1f%%" $utilization $target_utilization]
 }
 
+# Cells by kind, for the size against the plan
+proc cell_kind {inst} {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  set name [$inst getName]
+  if {[$master getType] eq "BLOCK"} {
+    return macro
+  }
+  if {[string match TAPCELL* $master_name]} {
+    return tap
+  }
+  if {[$inst isPhysicalOnly] || [regexp {^(FILLER|DECAP)} $master_name]} {
+    return fill
+  }
+  if {[regexp {^(DFF|SDF|DLL|DHL)} $master_name]} {
+    return register
+  }
+  if {[string match ICG* $master_name]} {
+    return clock_gate
+  }
+  set output [$inst findITerm Y]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+    return tree_buffer
+  }
+  if {[string match hold* $name]} {
+    return hold_buffer
+  }
+  if {[regexp {^(input|output|port_buffer_)} $name]} {
+    return port_buffer
+  }
+  if {[regexp {^(rebuffer|split|buffer|wire|load_slew|max_|clone|gate_clone)} $name]
+      || [regexp {^(BUF|HB)} $master_name]} {
+    return repair_buffer
+  }
+  return logic
+}
+
+set microns [[$block getTech] getDbUnitsPerMicron]
+set kind_counts [dict create]
+set kind_areas [dict create]
+foreach inst [$block getInsts] {
+  set kind [cell_kind $inst]
+  set master [$inst getMaster]
+  dict incr kind_counts $kind
+  set cell_area [expr {double([$master getWidth]) * [$master getHeight] / ($microns * $microns)}]
+  dict set kind_areas $kind [expr {([dict exists $kind_areas $kind] ? [dict get $kind_areas $kind] : 0.0) + $cell_area}]
+}
+set placed 0
+set placed_area 0.0
+puts [format "%-14s %8s %10s" kind cells area_um2]
+foreach kind {logic register clock_gate tree_buffer repair_buffer port_buffer hold_buffer tap fill macro} {
+  set count [expr {[dict exists $kind_counts $kind] ? [dict get $kind_counts $kind] : 0}]
+  set kind_area [expr {[dict exists $kind_areas $kind] ? [dict get $kind_areas $kind] : 0.0}]
+  puts [format "%-14s %8d %10.1f" $kind $count $kind_area]
+  if {$kind ni {fill macro}} {
+    incr placed $count
+    set placed_area [expr {$placed_area + $kind_area}]
+  }
+}
+puts [format "%-14s %8d %10.1f" placed $placed $placed_area]
+
 if {[llength $failures] > 0} {
   puts "Cell mix: [llength $failures] failures"
   exit 1
