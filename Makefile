@@ -80,8 +80,11 @@ ci:
 # From a clean checkout to GDS, then the sign-off command and the project's own checks
 SIGNOFF_STEPS = signoff-run clock-report cell-mix loop-report-final scan-sim xcheck
 
+# SIGNOFF_ARGS passes --record or --release to the sign-off command
+SIGNOFF_ARGS ?=
+
 signoff-run: views
-	signoff run signoff/rcmd.toml -j $(THREADS) --out $(BUILD)/signoff/rcmd
+	signoff run signoff/rcmd.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/rcmd
 
 signoff: views
 	@passed=0; failed=0; failures=; \
