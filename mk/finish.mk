@@ -12,7 +12,7 @@ FINAL_DIR = $(PNR_DIR)/final
 VIEW_NAMES = rcmd.def rcmd.gds rcmd.lef rcmd_ss.lib rcmd_ff.lib rcmd.v rcmd.spef rcmd.sdc
 VIEWS = $(addprefix $(FINAL_DIR)/,$(VIEW_NAMES))
 
-.PHONY: cts global-route route final views clock-report cell-mix loop-report-final
+.PHONY: cts global-route route final views clock-report cell-mix loop-report-final scan-hops
 
 # The flow restarts a stage when its database is gone. A changed hook removes the
 # database of its own stage; a changed setting removes the clock tree's, since the
@@ -103,3 +103,11 @@ loop-report-final: final
 	  RUN_LOG_NAME_STEM=loop_report_final CORNERS=slow \
 	  LOOP_DB=6_final.odb LOOP_SDC=6_final.sdc \
 	  LOOP_SPEF=$(abspath $(PNR_RESULTS))/6_final.spef
+
+# Hold slack of the scan shift hops at the fast corner, by clock leaf; on the tree's
+# database, before hold repair
+HOPS_DB ?= 4_cts.odb
+
+scan-hops: cts
+	$(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/scripts/scan_hops.tcl \
+	  RUN_LOG_NAME_STEM=scan_hops CORNERS=fast HOPS_DB=$(HOPS_DB)
