@@ -377,6 +377,60 @@ Signals route on M2 to M7, and M1 is left to the cells' pins. The grid has M1 an
 rails, M5 and M6 straps, M7 straps that join M6 to M8, and an M8 and M9 mesh that carries
 the block's supply pins. The SRAMs' M4 supply pins are joined from M5.
 
+Size
+----
+
+The plan put the block at about 52,000 placed cells, an estimate made before any
+synthesis. The first synthesis gave 55,020 cells at 8 candidates, and the count moved
+only from 53,659 to 55,477 between 4 and 12 candidates, because the estimate unit takes
+one candidate a cycle and only the window sums and the choice grow with the count. So
+``NUM_CANDIDATES`` stays at 8 (see the run record on the first synthesis).
+
+The planned size is now that of the signed-off layout, about 70,000 placed cells with
+taps, or 66,000 without. Its cells by kind, as the cell-mix report counts them on the
+final database (see the run record on the scan hold repair):
+
+.. list-table:: Final layout by kind
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - area (um2)
+   * - logic
+     - 42,956
+     - 4,810
+   * - registers (scan flops and lockup latches)
+     - 13,749
+     - 5,015
+   * - clock gates
+     - 378
+     - 99
+   * - clock tree buffers
+     - 1,059
+     - 229
+   * - timing-repair buffers
+     - 4,333
+     - 322
+   * - port buffers
+     - 416
+     - 25
+   * - hold buffers
+     - 2,955
+     - 202
+   * - taps
+     - 4,386
+     - 128
+   * - placed, in all
+     - 70,232
+     - 10,830
+   * - fill and decap
+     - 77,057
+     - 9,295
+
+Most of the logic is the 512 threshold comparators of ``zero_qp`` and the products of the
+row estimate, and most of the register area is the scan flops. Nothing was added to reach
+a size or left out to meet the estimate.
+
 Clock
 -----
 
@@ -395,7 +449,10 @@ Scan
 ----
 
 Every flop is a mux-D scan flop (``SDFH*``), in 16 chains of 859 flops stitched by
-location after global placement. A chain that passes from ``hclk`` flops to ``clk`` flops
+location after global placement. Once the clock tree is built, each chain is put in
+order of its clock leaves, so that neighbours in a chain mostly share a leaf net. A
+shift path between two leaves sees the OCV derate on both unshared clock branches, and
+had about 11 ps less hold slack than one inside a leaf. A chain that passes from ``hclk`` flops to ``clk`` flops
 goes through a lockup latch (``DLLx1``). The four flops of the reset synchronizers, which
 have an asynchronous reset, get a scan mux in front of D. Clock gates take ``scan_en`` on
 their test enable, so every register shifts in ``shift`` mode, where both clocks run at
