@@ -1,17 +1,31 @@
-# Hand-off views of the final layout: Liberty for the one corner loaded, or the abstract
+# Hand-off views of the final layout, one kind a session: Liberty for the one corner
+# loaded, the abstract, or the constraints of one mode
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set view_dir $::env(VIEW_DIR)
 set view_corner [lindex $::env(CORNERS) 0]
+set view_kind liberty
+if {[info exists ::env(VIEW_KIND)]} {
+  set view_kind $::env(VIEW_KIND)
+}
 set ::clock_tree_built 1
 
-# Abstract, and the functional constraints as timed here
-if {[info exists ::env(VIEW_KIND)] && $::env(VIEW_KIND) eq "abstract"} {
+# Abstract
+if {$view_kind eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/rcmd.lef
-  source $::env(RCMD_SDC_FILE)
-  write_sdc $view_dir/rcmd.sdc
+  exit
+}
+
+# Constraints of one mode as timed on the layout. The written file holds every port
+# budget against its reference register, so it needs none of the scripts that the
+# source constraints call.
+if {$view_kind eq "constraints"} {
+  set mode $::env(VIEW_MODE)
+  set source_file [dict get [list func $::env(RCMD_SDC_FILE) shift $::env(RCMD_SHIFT_SDC_FILE)] $mode]
+  source $source_file
+  write_sdc -no_timestamp $view_dir/rcmd_$mode.sdc
   exit
 }
 

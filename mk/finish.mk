@@ -9,8 +9,9 @@ FINISH_FLOW = $(PNR_CMD) --no-print-directory \
 	PNR_CTS_ARGS="$(PNR_CTS_ARGS)"
 
 FINAL_DIR = $(PNR_DIR)/final
-VIEW_NAMES = rcmd.def rcmd.gds rcmd.lef rcmd_ss.lib rcmd_ff.lib rcmd.v rcmd.spef rcmd.sdc
+VIEW_NAMES = rcmd.gds rcmd.lef rcmd_ss.lib rcmd_ff.lib rcmd.v rcmd.spef rcmd_func.sdc rcmd_shift.sdc rcmd.def
 VIEWS = $(addprefix $(FINAL_DIR)/,$(VIEW_NAMES))
+VIEW_SESSION = $(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_DIR=$(abspath $(FINAL_DIR))
 
 .PHONY: cts global-route route final views clock-report cell-mix loop-report-final
 
@@ -55,19 +56,20 @@ final: route $(PNR_RESULTS)/final.stamp
 	$(FINISH_FLOW) $(FLOW_KEEP) finish
 
 # Liberty at each corner in a session of its own, so that neither view takes the
-# other's delays; then the abstract, the constraints and copies of the rest
+# other's delays; then the abstract, the constraints of each mode, and copies of the
+# rest. The DEF stays beside them for the sign-off configuration.
 views: final
+	rm -rf $(FINAL_DIR)
 	mkdir -p $(FINAL_DIR)
-	$(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow \
-	  CORNERS=slow VIEW_DIR=$(abspath $(FINAL_DIR))
-	$(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast \
-	  CORNERS=fast VIEW_DIR=$(abspath $(FINAL_DIR))
-	$(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_abstract \
-	  CORNERS=slow VIEW_DIR=$(abspath $(FINAL_DIR)) VIEW_KIND=abstract
-	cp $(PNR_RESULTS)/6_final.def $(FINAL_DIR)/rcmd.def
+	$(VIEW_SESSION) RUN_LOG_NAME_STEM=views_slow CORNERS=slow
+	$(VIEW_SESSION) RUN_LOG_NAME_STEM=views_fast CORNERS=fast
+	$(VIEW_SESSION) RUN_LOG_NAME_STEM=views_abstract CORNERS=slow VIEW_KIND=abstract
+	$(VIEW_SESSION) RUN_LOG_NAME_STEM=views_func CORNERS=slow VIEW_KIND=constraints VIEW_MODE=func
+	$(VIEW_SESSION) RUN_LOG_NAME_STEM=views_shift CORNERS=slow VIEW_KIND=constraints VIEW_MODE=shift
 	cp $(PNR_RESULTS)/6_final.gds $(FINAL_DIR)/rcmd.gds
 	cp $(PNR_RESULTS)/6_final.v $(FINAL_DIR)/rcmd.v
 	cp $(PNR_RESULTS)/6_final.spef $(FINAL_DIR)/rcmd.spef
+	cp $(PNR_RESULTS)/6_final.def $(FINAL_DIR)/rcmd.def
 	ls -l $(VIEWS)
 
 # Insertion and skew at the slow corner, port registers at both; on the final
