@@ -18,6 +18,7 @@ help:
 	@echo "make ci          the checks of every landing (see README)"
 	@echo "make signoff     from a clean checkout to GDS, then sign-off"
 	@echo "make synth equiv floorplan place check-floorplan loop-report early xcheck"
+	@echo "make views check-views   hand-off views, and their check against the specification"
 
 # Reference model and the cases it writes
 model-test:
@@ -78,7 +79,7 @@ ci:
 	test $$failed -eq 0
 
 # From a clean checkout to GDS, then the sign-off command and the project's own checks
-SIGNOFF_STEPS = signoff-run clock-report cell-mix loop-report-final scan-sim xcheck
+SIGNOFF_STEPS = signoff-run check-views clock-report cell-mix loop-report-final scan-sim xcheck
 
 signoff-run: views
 	signoff run signoff/rcmd.toml -j $(THREADS) --out $(BUILD)/signoff/rcmd

@@ -105,3 +105,32 @@ loop-report-final: final
 	  RUN_LOG_NAME_STEM=loop_report_final CORNERS=slow \
 	  LOOP_DB=6_final.odb LOOP_SDC=6_final.sdc \
 	  LOOP_SPEF=$(abspath $(PNR_RESULTS))/6_final.spef
+
+# Views against the specification's budgets, pins and supply, as an integrator reads
+# them, and against the sign-off run named here. VIEWS_BUDGETS changes budgets by group
+# ("row_qp 700"), and VIEWS_MOVE_PIN checks a copy of the abstract with that pin moved
+# to the opposite edge.
+VIEWS_SIGNOFF_RUN ?= $(BUILD)/signoff/rcmd
+VIEWS_BUDGETS ?=
+VIEWS_MOVE_PIN ?=
+VIEW_CHECK_DIR = $(BUILD)/check_views
+VIEW_CHECK_LEF = $(if $(VIEWS_MOVE_PIN),$(VIEW_CHECK_DIR)/rcmd_moved_$(VIEWS_MOVE_PIN).lef,$(FINAL_DIR)/rcmd.lef)
+
+.PHONY: check-views
+
+check-views: views
+	mkdir -p $(VIEW_CHECK_DIR)
+	$${PYTHON_EXE:?must name a Python with the KLayout module} scripts/view_facts.py \
+	  --gds $(FINAL_DIR)/rcmd.gds --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --report $(VIEWS_SIGNOFF_RUN)/report.json --out $(VIEW_CHECK_DIR)/facts.tsv
+	if [ -n "$(VIEWS_MOVE_PIN)" ]; then \
+	  awk -v pin=$(VIEWS_MOVE_PIN) '$$1 == "SIZE" {width = $$2} \
+	    $$1 == "PIN" && $$2 == pin {moving = 1} $$1 == "END" && $$2 == pin {moving = 0} \
+	    moving && $$1 == "RECT" {left = width - $$4; $$4 = width - $$2; $$2 = left; $$0 = "        " $$0} {print}' \
+	    $(FINAL_DIR)/rcmd.lef > $(VIEW_CHECK_LEF); \
+	  diff $(FINAL_DIR)/rcmd.lef $(VIEW_CHECK_LEF) || true; \
+	fi
+	set -o pipefail; VIEW_DIR=$(abspath $(FINAL_DIR)) VIEW_CHECK_DIR=$(abspath $(VIEW_CHECK_DIR)) \
+	  VIEW_LEF=$(abspath $(VIEW_CHECK_LEF)) VIEW_FACTS=$(abspath $(VIEW_CHECK_DIR))/facts.tsv \
+	  VIEW_RTL=rtl/rcmd.sv VIEW_KIT_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_NAMES="$(VIEW_NAMES)" \
+	  VIEW_BUDGETS="$(VIEWS_BUDGETS)" $(PNR_TCL) scripts/check_views.tcl 2>&1 | tee $(VIEW_CHECK_DIR)/check_views.log
