@@ -118,6 +118,18 @@ Own checks
    * - ``make equiv-placed``
      - the placed, scan-stitched netlist proved equal to the RTL
      - a netlist with one AND2 turned into an OR2
+   * - ``make check-views``
+     - the hand-off views as an integrator reads them: every port group's budget through
+       the Liberty models under a bare top, setup at SS and hold at FF, none negative;
+       port figures within 5 ps of the sign-off run's; Liberty pins equal to the RTL's
+       ports with ``clk`` and ``hclk`` as clocks; LEF outline equal to the GDS die;
+       signal pins on the specified edges at M7 or below; supply straps on M9 where the
+       integration notes place them; constraints that read no other file
+     - ``VIEWS_BUDGETS="row_qp 750"``: ``FAIL row_qp: setup slack -20.9 ps at SS,
+       rq_valid``; ``VIEWS_MOVE_PIN=coef_valid``: ``FAIL LEF pin coef_valid is on the east
+       edge, the specification's west``; by hand, a model without the clock flag on
+       ``hclk``, a 3-bit ``blk_size`` in a copy of the RTL, a constraint file with a
+       ``source`` line and a ``VDD`` strap moved by 1 um
 
 Not covered
 -----------
@@ -129,5 +141,10 @@ Not covered
 * The ``hready`` input driven low by another slave is not exercised; the bench has a
   single slave.
 * Scan capture (``scan_en`` low with ``test_mode`` high) is not simulated; only shift is.
+* ``make check-views`` compares the models with the block's own sign-off only at the
+  ports that the sign-off report names, since the report gives the worst path of each
+  kind. Against ``build/signoff/full6`` that is ``coef_ready`` (output setup at SS) and
+  ``hrdata[17]`` (output hold at FF), with ``hresetn``'s recovery and removal as bounds;
+  the other port groups have no sign-off figure to meet.
 * The SRAM models are the project's own, and the SRAMs' timing views are typical only,
   so every figure on a path through an SRAM is an estimate.

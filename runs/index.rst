@@ -62,3 +62,12 @@ built. Area is standard-cell area in um2, macros excluded.
      - 0
      - 0
      - 11291
+   * - :doc:`06_hand_off_views`
+     - 33ddbe5
+     - hand-off views of the layout of 05, and their check
+     - +84.1 at the ports, through the models
+     -
+     - +23.0 at the ports
+     -
+     -
+     - 11291
