@@ -129,7 +129,8 @@ Own checks
        rq_valid``; ``VIEWS_MOVE_PIN=coef_valid``: ``FAIL LEF pin coef_valid is on the east
        edge, the specification's west``; by hand, a model without the clock flag on
        ``hclk``, a 3-bit ``blk_size`` in a copy of the RTL, a constraint file with a
-       ``source`` line and a ``VDD`` strap moved by 1 um
+       ``source`` line, a ``VDD`` strap moved by 1 um, and the sign-off figure of
+       ``coef_ready`` changed to 150 ps
 
 Not covered
 -----------

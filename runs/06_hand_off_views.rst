@@ -11,8 +11,8 @@ views again). The check passed:
 
    LEF size 187.866 x 134.190 um, GDS die 187.866 x 134.190 um at (0.000, 0.000)
    LEF: 442 signal pins, 0 off their edge
-   Register arrival of clk at SS in the model: 247.3 to 289.8 ps, mean taken 268.6 ps
-   Register arrival of clk at FF in the model: 139.7 to 167.1 ps, mean taken 153.4 ps
+   Register arrival of clk at SS in the model: 247.3 to 289.8 ps, midpoint 268.6 ps
+   Register arrival of clk at FF in the model: 139.7 to 167.1 ps, midpoint 153.4 ps
    group         edge  budget  setup SS, ps             hold FF, ps               sign-off path at a port            sign-off    views  result
    descriptors   west     450     84.1 blk_row[3]          36.7 blk_hdr_bits[9]
    coef_ready    west     400    189.4 coef_ready         109.8 coef_ready        output_setup coef_ready               187.5    189.4  agrees

@@ -535,7 +535,7 @@ proc model_arrival {corner clock} {
   }
   if {![regexp {rise -> rise\n.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\n} $text -> early late]} {
     failure "no register arrival of $clock at $corner in the model"
-    return 0.0
+    return {0.0 0.0 0.0}
   }
   return [list $early $late [expr {($early + $late) / 2.0}]]
 }
@@ -545,7 +545,7 @@ foreach corner {ss ff} {
   foreach clock {clk hclk} {
     set arrival [model_arrival $corner $clock]
     dict set arrivals $corner $clock [lindex $arrival end]
-    puts [format "Register arrival of %s at %s in the model: %.1f to %.1f ps, mean taken %.1f ps" \
+    puts [format "Register arrival of %s at %s in the model: %.1f to %.1f ps, midpoint %.1f ps" \
       $clock [string toupper $corner] {*}$arrival]
   }
 }
@@ -671,12 +671,12 @@ foreach group $group_names {
     foreach comparison [dict get $comparisons $group] {
       lassign $comparison kind port signoff_slack view_slack
       set result [compare $kind $signoff_slack $view_slack]
+      set view_text [expr {$view_slack eq "" ? "none" : [format %.1f $view_slack]}]
       if {$result ni {agrees bound}} {
-        failure [format "%s: %s at %s is %.1f ps in sign-off and %s ps on the views" \
-          $group $kind $port $signoff_slack $view_slack]
+        failure [format "%s: %s at %s is %.1f ps in sign-off and %s%s on the views" \
+          $group $kind $port $signoff_slack $view_text [expr {$view_slack eq "" ? "" : " ps"}]]
       }
-      lappend rows [format "%-34s %8.1f %8.1f  %s" "$kind $port" $signoff_slack \
-        [expr {$view_slack eq "" ? "nan" : $view_slack}] $result]
+      lappend rows [format "%-34s %8.1f %8s  %s" "$kind $port" $signoff_slack $view_text $result]
     }
   }
   if {[llength $rows] == 0} {
@@ -694,7 +694,7 @@ foreach group $group_names {
   }
 }
 dict for {check paths} $internal_paths {
-  puts "Sign-off $check paths between registers, not at a port: [join $paths {, }]"
+  puts "Sign-off $check paths not compared, between registers or from rst_n: [join $paths {, }]"
 }
 puts "Counted from the clock pins, not the register arrival: [join $pin_counted {, }]"
 puts ""
