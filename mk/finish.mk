@@ -9,8 +9,9 @@ FINISH_FLOW = $(PNR_CMD) --no-print-directory \
 	PNR_CTS_ARGS="$(PNR_CTS_ARGS)"
 
 FINAL_DIR = $(PNR_DIR)/final
-VIEW_NAMES = rcmd.def rcmd.gds rcmd.lef rcmd_ss.lib rcmd_ff.lib rcmd.v rcmd.spef rcmd.sdc
+VIEW_NAMES = rcmd.gds rcmd.lef rcmd_ss.lib rcmd_ff.lib rcmd.v rcmd.spef rcmd_func.sdc rcmd_shift.sdc rcmd.def
 VIEWS = $(addprefix $(FINAL_DIR)/,$(VIEW_NAMES))
+VIEW_SESSION = $(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_DIR=$(abspath $(FINAL_DIR))
 
 .PHONY: cts global-route route final views clock-report cell-mix loop-report-final scan-hops
 
@@ -55,19 +56,20 @@ final: route $(PNR_RESULTS)/final.stamp
 	$(FINISH_FLOW) $(FLOW_KEEP) finish
 
 # Liberty at each corner in a session of its own, so that neither view takes the
-# other's delays; then the abstract, the constraints and copies of the rest
+# other's delays; then the abstract, the constraints of each mode, and copies of the
+# rest. The DEF stays beside them for the sign-off configuration.
 views: final
+	rm -rf $(FINAL_DIR)
 	mkdir -p $(FINAL_DIR)
-	$(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow \
-	  CORNERS=slow VIEW_DIR=$(abspath $(FINAL_DIR))
-	$(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast \
-	  CORNERS=fast VIEW_DIR=$(abspath $(FINAL_DIR))
-	$(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_abstract \
-	  CORNERS=slow VIEW_DIR=$(abspath $(FINAL_DIR)) VIEW_KIND=abstract
-	cp $(PNR_RESULTS)/6_final.def $(FINAL_DIR)/rcmd.def
+	$(VIEW_SESSION) RUN_LOG_NAME_STEM=views_slow CORNERS=slow
+	$(VIEW_SESSION) RUN_LOG_NAME_STEM=views_fast CORNERS=fast
+	$(VIEW_SESSION) RUN_LOG_NAME_STEM=views_abstract CORNERS=slow VIEW_KIND=abstract
+	$(VIEW_SESSION) RUN_LOG_NAME_STEM=views_func CORNERS=slow VIEW_KIND=constraints VIEW_MODE=func
+	$(VIEW_SESSION) RUN_LOG_NAME_STEM=views_shift CORNERS=slow VIEW_KIND=constraints VIEW_MODE=shift
 	cp $(PNR_RESULTS)/6_final.gds $(FINAL_DIR)/rcmd.gds
 	cp $(PNR_RESULTS)/6_final.v $(FINAL_DIR)/rcmd.v
 	cp $(PNR_RESULTS)/6_final.spef $(FINAL_DIR)/rcmd.spef
+	cp $(PNR_RESULTS)/6_final.def $(FINAL_DIR)/rcmd.def
 	ls -l $(VIEWS)
 
 # Insertion and skew at the slow corner, port registers at both; on the final
@@ -111,3 +113,32 @@ HOPS_DB ?= 4_cts.odb
 scan-hops: cts
 	$(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/scripts/scan_hops.tcl \
 	  RUN_LOG_NAME_STEM=scan_hops CORNERS=fast HOPS_DB=$(HOPS_DB)
+
+# Views against the specification's budgets, pins and supply, as an integrator reads
+# them, and against the sign-off run named here. VIEWS_BUDGETS changes budgets by group
+# ("row_qp 700"), and VIEWS_MOVE_PIN checks a copy of the abstract with that pin moved
+# to the opposite edge.
+VIEWS_SIGNOFF_RUN ?= $(BUILD)/signoff/rcmd
+VIEWS_BUDGETS ?=
+VIEWS_MOVE_PIN ?=
+VIEW_CHECK_DIR = $(BUILD)/check_views
+VIEW_CHECK_LEF = $(if $(VIEWS_MOVE_PIN),$(VIEW_CHECK_DIR)/rcmd_moved_$(VIEWS_MOVE_PIN).lef,$(FINAL_DIR)/rcmd.lef)
+
+.PHONY: check-views
+
+check-views: views
+	mkdir -p $(VIEW_CHECK_DIR)
+	$${PYTHON_EXE:?must name a Python with the KLayout module} scripts/view_facts.py \
+	  --gds $(FINAL_DIR)/rcmd.gds --layer-map $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --report $(VIEWS_SIGNOFF_RUN)/report.json --out $(VIEW_CHECK_DIR)/facts.tsv
+	if [ -n "$(VIEWS_MOVE_PIN)" ]; then \
+	  awk -v pin=$(VIEWS_MOVE_PIN) '$$1 == "SIZE" {width = $$2} \
+	    $$1 == "PIN" && $$2 == pin {moving = 1} $$1 == "END" && $$2 == pin {moving = 0} \
+	    moving && $$1 == "RECT" {left = width - $$4; $$4 = width - $$2; $$2 = left; $$0 = "        " $$0} {print}' \
+	    $(FINAL_DIR)/rcmd.lef > $(VIEW_CHECK_LEF); \
+	  diff $(FINAL_DIR)/rcmd.lef $(VIEW_CHECK_LEF) || true; \
+	fi
+	set -o pipefail; VIEW_DIR=$(abspath $(FINAL_DIR)) VIEW_CHECK_DIR=$(abspath $(VIEW_CHECK_DIR)) \
+	  VIEW_LEF=$(abspath $(VIEW_CHECK_LEF)) VIEW_FACTS=$(abspath $(VIEW_CHECK_DIR))/facts.tsv \
+	  VIEW_RTL=rtl/rcmd.sv VIEW_KIT_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_NAMES="$(VIEW_NAMES)" \
+	  VIEW_BUDGETS="$(VIEWS_BUDGETS)" $(PNR_TCL) scripts/check_views.tcl 2>&1 | tee $(VIEW_CHECK_DIR)/check_views.log
