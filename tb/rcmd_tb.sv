@@ -108,10 +108,40 @@ module rcmd_tb;
   string test_name;
   int unsigned seed;
 
-  // Single slave on the bus, so hready follows hreadyout
-  bit hready_forced;
-  logic hready_force_value;
-  assign hready = hready_forced ? hready_force_value : hreadyout;
+  // hready is the hreadyout of the slave whose data phase is on the bus. Until a test adds
+  // another slave, this block is the only one and the bus idles on it.
+  typedef enum logic [1:0] {
+    OWNER_NONE,
+    OWNER_BLOCK,
+    OWNER_OTHER
+  } data_owner_t;
+
+  bit other_slave_on;
+  logic other_hsel;
+  int other_waits;
+  int other_waits_left;
+  data_owner_t data_owner;
+
+  assign hready = !other_slave_on ? hreadyout
+                : (data_owner == OWNER_BLOCK) ? hreadyout
+                : (data_owner == OWNER_OTHER) ? (other_waits_left == 0)
+                : 1'b1;
+
+  // The other slave inserts other_waits wait states into each of its transfers
+  always @(posedge hclk) begin
+    if (hready === 1'b1) begin
+      if (hsel === 1'b1) begin
+        data_owner <= OWNER_BLOCK;
+      end else if (other_hsel === 1'b1 && htrans[1] === 1'b1) begin
+        data_owner <= OWNER_OTHER;
+        other_waits_left <= other_waits;
+      end else begin
+        data_owner <= OWNER_NONE;
+      end
+    end else if (other_waits_left > 0) begin
+      other_waits_left <= other_waits_left - 1;
+    end
+  end
 
   // Clocks
   initial begin
@@ -429,6 +459,7 @@ module rcmd_tb;
   // AHB-Lite master
 
   logic ahb_ready_seen;
+  logic ahb_hready_seen;
   logic ahb_resp_seen;
   logic [31:0] ahb_rdata_seen;
   logic ahb_reset_seen;
@@ -436,6 +467,7 @@ module rcmd_tb;
 
   always @(posedge hclk) begin
     ahb_ready_seen = hreadyout;
+    ahb_hready_seen = hready;
     ahb_resp_seen = hresp;
     ahb_rdata_seen = hrdata;
     ahb_reset_seen = hresetn;
@@ -634,6 +666,154 @@ module rcmd_tb;
     end else if (data !== wanted) begin
       report::fail($sformatf("read of %s (%0h): seen %0h, expected %0h", name, addr, data, wanted));
     end
+  endtask
+
+  // Pipelined master on a bus shared with another slave. Each address phase follows the
+  // previous one at once, so it waits out the data phase before it whenever hready is low.
+  typedef struct {
+    bit to_block;
+    bit write;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    int waits;
+    int idle_first;
+    bit error;
+  } bus_op_t;
+
+  function automatic bus_op_t block_op(bit write, logic [11:0] addr, logic [31:0] wdata = 0,
+                                       int idle_first = 0, bit error = 0);
+    bus_op_t op;
+    op.to_block = 1;
+    op.write = write;
+    op.addr = addr;
+    op.wdata = wdata;
+    op.waits = 0;
+    op.idle_first = idle_first;
+    op.error = error;
+    return op;
+  endfunction
+
+  function automatic bus_op_t other_op(bit write, logic [11:0] addr, logic [31:0] wdata, int waits);
+    bus_op_t op;
+    op.to_block = 0;
+    op.write = write;
+    op.addr = addr;
+    op.wdata = wdata;
+    op.waits = waits;
+    op.idle_first = 0;
+    op.error = 0;
+    return op;
+  endfunction
+
+  bus_op_t bus_ops [$];
+  int bus_next;
+  int bus_address_op;
+  int bus_idle_left;
+
+  // The next operation goes on the bus once its IDLE cycles are spent, else IDLE does
+  task automatic bus_present();
+    if (bus_next < bus_ops.size() && bus_idle_left == 0) begin
+      hsel <= bus_ops[bus_next].to_block;
+      other_hsel <= !bus_ops[bus_next].to_block;
+      haddr <= bus_ops[bus_next].addr;
+      htrans <= 2'b10;
+      hwrite <= bus_ops[bus_next].write;
+      hsize <= 3'd2;
+      other_waits <= bus_ops[bus_next].waits;
+      bus_address_op = bus_next;
+      bus_next++;
+    end else begin
+      hsel <= 1'b0;
+      other_hsel <= 1'b0;
+      htrans <= 2'b00;
+      hwrite <= 1'b0;
+      bus_address_op = -1;
+    end
+  endtask
+
+  task automatic shared_bus();
+    int data_op;
+    int data_waits;
+    bit error_first_cycle;
+    int edges;
+
+    other_slave_on = 1;
+    bus_next = 0;
+    data_op = -1;
+    bus_idle_left = bus_ops[0].idle_first;
+    edges = 0;
+    @(ahb_edge);
+    bus_present();
+    forever begin
+      @(ahb_edge);
+      edges++;
+      if (edges > 2000) begin
+        report::fail("the shared bus sequence did not end");
+        break;
+      end
+
+      // Outside its own data phases the block is ready and answers nothing
+      if (data_op < 0 || !bus_ops[data_op].to_block) begin
+        report::count();
+        if (ahb_ready_seen !== 1'b1 || ahb_resp_seen !== 1'b0) begin
+          report::fail($sformatf("hreadyout %0b, hresp %0b while the block has no data phase (operation %0d)",
+                         ahb_ready_seen, ahb_resp_seen, data_op));
+        end
+      end
+      if (bus_address_op < 0 && bus_idle_left > 0) begin
+        bus_idle_left--;
+      end
+
+      // Wait states: the address phase is held, and an IDLE may turn into the next transfer
+      if (ahb_hready_seen !== 1'b1) begin
+        if (data_op >= 0 && bus_ops[data_op].to_block) begin
+          data_waits++;
+          error_first_cycle = ahb_resp_seen === 1'b1;
+        end
+        if (bus_address_op < 0) begin
+          bus_present();
+        end
+        continue;
+      end
+
+      // The data phase ends
+      if (data_op >= 0 && bus_ops[data_op].to_block) begin
+        bus_op_t op;
+        bit error;
+        op = bus_ops[data_op];
+        error = ahb_resp_seen === 1'b1;
+        report::count();
+        if (error != op.error || (error && !error_first_cycle) || data_waits == 0) begin
+          report::fail($sformatf("%s of %0h on the shared bus: %s after %0d wait states, expected %s",
+                         op.write ? "write" : "read", op.addr, error ? "ERROR" : "OKAY", data_waits,
+                         op.error ? "ERROR" : "OKAY"));
+        end else if (!error && op.write) begin
+          model.apply_write(op.addr, op.wdata);
+        end else if (!error && ahb_rdata_seen !== model.read_value(op.addr)) begin
+          report::fail($sformatf("read of %0h on the shared bus: seen %0h, expected %0h", op.addr,
+                         ahb_rdata_seen, model.read_value(op.addr)));
+        end
+      end
+
+      // The address phase on the bus is taken, and the next one follows
+      data_op = bus_address_op;
+      data_waits = 0;
+      error_first_cycle = 0;
+      if (data_op >= 0) begin
+        hwdata <= bus_ops[data_op].write ? bus_ops[data_op].wdata : 32'hFFFF_FFFF;
+        if (bus_next < bus_ops.size()) begin
+          bus_idle_left = bus_ops[bus_next].idle_first;
+        end
+      end
+      bus_present();
+      if (data_op < 0 && bus_address_op < 0 && bus_next >= bus_ops.size()) begin
+        break;
+      end
+    end
+    bus_idle();
+    other_hsel <= 1'b0;
+    @(ahb_edge);
+    other_slave_on = 0;
   endtask
 
   // Waits
@@ -844,8 +1024,11 @@ module rcmd_tb;
     hburst = 0;
     hprot = 0;
     hwdata = 0;
-    hready_forced = 0;
-    hready_force_value = 1;
+    other_slave_on = 0;
+    other_hsel = 0;
+    other_waits = 0;
+    other_waits_left = 0;
+    data_owner = OWNER_NONE;
     scan_en = 0;
     scan_in = 0;
     test_mode = 0;
@@ -1533,6 +1716,31 @@ module rcmd_tb;
       model.apply_write(ADDR_BUCKET_DRAIN, 32'h1357_9BDF);
     end
     reg_expect(ADDR_BUCKET_DRAIN, 32'h1357_9BDF, "BUCKET_DRAIN written with hwdata changing");
+
+    // Another slave on the bus. Its wait states hold an address phase to the block, and its
+    // write data is on hwdata meanwhile, so an address phase taken early writes that data.
+    // Its own transfers name the block's offsets, so one taken by the block shows too.
+    bus_ops.delete();
+    bus_ops.push_back(other_op(1, ADDR_BUCKET_DRAIN, 32'hBAD0_0001, 1));
+    bus_ops.push_back(block_op(1, ADDR_DEFAULT_TARGET, 32'h0101_0001));
+    bus_ops.push_back(block_op(0, ADDR_DEFAULT_TARGET));
+    bus_ops.push_back(other_op(0, ADDR_DEFAULT_TARGET, 32'hBAD0_0002, 5));
+    bus_ops.push_back(block_op(1, ADDR_BUCKET_DRAIN, 32'h0505_0005));
+    bus_ops.push_back(other_op(1, ADDR_BUCKET_DRAIN, 32'hBAD0_0003, 3));
+    bus_ops.push_back(block_op(0, ADDR_BUCKET_DRAIN, 0, 2));
+    bus_ops.push_back(other_op(1, ADDR_EST_A, 32'hBAD0_0004, 4));
+    bus_ops.push_back(block_op(1, 12'h028, 32'hBAD0_0005, 0, 1));
+    bus_ops.push_back(other_op(0, ADDR_EST_A, 32'hBAD0_0006, 2));
+    bus_ops.push_back(block_op(1, ADDR_EST_A, 32'h1234_5678));
+    bus_ops.push_back(other_op(1, ADDR_EST_A, 32'hBAD0_0007, 0));
+    bus_ops.push_back(block_op(0, ADDR_EST_A));
+    bus_ops.push_back(other_op(1, ADDR_DEFAULT_TARGET, 32'hBAD0_0008, 6));
+    bus_ops.push_back(other_op(1, ADDR_CTRL, 32'h0000_0003, 2));
+    bus_ops.push_back(other_op(0, ADDR_STATUS, 32'hBAD0_0009, 1));
+    bus_ops.push_back(block_op(0, ADDR_DEFAULT_TARGET, 0, 3));
+    bus_ops.push_back(block_op(0, ADDR_CTRL));
+    shared_bus();
+    check_configuration("after transfers with another slave", 0);
 
     // Sticky status bits and write one to clear
     reg_write(ADDR_CTRL, 32'd1);
