@@ -108,16 +108,19 @@ pictures:
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/picture.tcl > $(PICTURE_DIR)/clock.log 2>&1
 	ls -l $(PICTURE_DIR)/*.png
 
-# One bench run in the four-state simulator, e.g. make bench-sim TEST=config
+# One bench run in the four-state simulator, e.g. make bench-sim TEST=config. This run alone
+# binds a probe into the status register, which confirms inside the block the meetings of a
+# clear and an event that the bench finds at the ports.
 TEST ?= workload
 BENCH_FILES = $(RTL_FILES) rtl/models/fakeregfile_128x64.sv rtl/models/fakeram_256x64.sv \
 	tb/models/ICGx1_ASAP7_75t_R.sv $(KIT_CELL_MODELS) \
-	$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+	$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+	tb/probes/rcmd_status_probe.sv
 
 bench-sim:
 	mkdir -p $(BUILD)/bench-sim
 	printf '%s\n' $(BENCH_FILES) > $(BUILD)/bench-sim/files.f
-	$(SIM_CMD) $(SIM_THREAD_ARGS) -f $(BUILD)/bench-sim/files.f --top rcmd_tb +test=$(TEST) +period_ns=1 \
+	$(SIM_CMD) $(SIM_THREAD_ARGS) -f $(BUILD)/bench-sim/files.f --top rcmd_tb +test=$(TEST) +period_ns=1 +status_probe \
 	  > $(BUILD)/bench-sim/$(TEST).log 2>&1 || { tail -20 $(BUILD)/bench-sim/$(TEST).log; exit 1; }
 	@tail -3 $(BUILD)/bench-sim/$(TEST).log
 	@tail -1 $(BUILD)/bench-sim/$(TEST).log | grep -q "BENCH PASS"

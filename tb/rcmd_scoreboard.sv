@@ -87,6 +87,15 @@ package rcmd_scoreboard;
     endfunction
   endclass
 
+  // Meetings of a STATUS clear and an event on one bit in one core cycle, as a probe inside
+  // the block sees them. Only the four-state run of the bench binds the probe, because the
+  // bench itself keeps to the ports.
+  class status_probe;
+    static bit attached;
+    static int tag;
+    static int meetings [$];
+  endclass
+
   function automatic longint unsigned round_shift(longint unsigned value, int shift);
     if (shift == 0) begin
       return value;

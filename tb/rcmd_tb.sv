@@ -1759,6 +1759,224 @@ module rcmd_tb;
     reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
     reg_expect(ADDR_STATUS, model.status_value(1), "STATUS after clearing all");
     reg_expect(ADDR_STATUS, 32'h0000_0003, "STATUS clear");
+    status_meetings();
+  endtask
+
+  // A write of one to a status bit against a new event on it. The write reaches the core
+  // through the crossing, so its core cycle is found from the ports: a STATUS read started
+  // at the same hclk edge samples the register in the cycle in which the write clears it.
+  // The event is launched at core cycle offsets around the first that such a read misses,
+  // and a write at that offset meets the event in its cycle.
+  typedef enum int {
+    EVENT_STALE,
+    EVENT_LONE,
+    EVENT_BREAK
+  } status_event_t;
+
+  logic [7:0] meet_row;
+
+  task automatic launch_status_event(status_event_t kind);
+    beat_t head;
+    case (kind)
+      EVENT_STALE: begin
+        stim.push_record(stim.random_record(0, meet_row));
+      end
+      EVENT_LONE: begin
+        stim.push_block(stim.descriptor(1, 2'd0, 0, meet_row, 0));
+      end
+      default: begin
+        // Header bits keep every candidate over a bucket of size 0
+        meet_row++;
+        head = stim.descriptor(0, 2'd0, 0, meet_row, 0);
+        head.hdr_bits = 12'd100;
+        stim.push_block(head);
+        head.cand = 1;
+        stim.push_block(head);
+      end
+    endcase
+  endtask
+
+  task automatic wait_settled();
+    int cycles;
+    wait_stream_done();
+    wait_records_done();
+    cycles = 0;
+    while ((model.decisions.size() > 0 || model.row_qps.size() > 0) && cycles < 1000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    wait_cycles(16);
+  endtask
+
+  // The access starts `lead` hclk cycles after an hclk edge and the event `offset` core
+  // cycles after it. A read gives the bit as it saw it, a write the bit as a read then finds it.
+  task automatic status_trial(status_event_t kind, int index, bit write, int lead, int offset,
+                              output bit seen);
+    logic [31:0] mask;
+    logic [31:0] data;
+    logic [31:0] after;
+    logic [31:0] unused;
+    bit error;
+    bit aborted;
+    mask = 32'd1 << index;
+    status_probe::tag = write ? offset : -1;
+    @(ahb_edge);
+    fork
+      begin
+        repeat (lead - 1) @(ahb_edge);
+        ahb_transfer(write, ADDR_STATUS, 3'd2, write ? mask : 32'd0, 0, data, error, aborted);
+      end
+      begin
+        repeat (offset) @(negedge clk);
+        report::count();
+        if ((kind == EVENT_STALE) ? (la_ready !== 1'b1) : (coef_ready !== 1'b1)) begin
+          report::fail($sformatf("stream not ready when the event at offset %0d was launched", offset));
+        end
+        launch_status_event(kind);
+      end
+    join
+    wait_settled();
+    status_probe::tag = -1;
+    reg_read(ADDR_STATUS, after, error);
+    report::count();
+    if (error || aborted) begin
+      report::fail($sformatf("STATUS access at offset %0d ended ERROR", offset));
+    end
+    if ((after & ~mask & 32'h0000_1F00) !== (model.status_value(1) & ~mask & 32'h0000_1F00)) begin
+      report::fail($sformatf("STATUS %0h after the trial at offset %0d, expected %0h apart from bit %0d",
+                     after, offset, model.status_value(1), index));
+    end
+    if (!write && after[index] !== 1'b1) begin
+      report::fail($sformatf("the event at offset %0d did not set STATUS bit %0d", offset, index));
+    end
+    seen = write ? after[index] : data[index];
+    ahb_transfer(1, ADDR_STATUS, 3'd2, mask, 0, unused, error, aborted);
+    model.apply_write(ADDR_STATUS, mask);
+  endtask
+
+  task automatic status_sweep(status_event_t kind, int index, int lead, string name);
+    int low;
+    int high;
+    int turn;
+    int turns;
+    bit seen;
+    bit read_seen [5];
+    bit kept [5];
+    string outcomes;
+
+    // The first offset at which the read misses the event
+    low = 0;
+    high = 2 * lead + 64;
+    status_trial(kind, index, 0, lead, low, seen);
+    report::count();
+    if (!seen) begin
+      report::fail($sformatf("%s: a read %0d hclk cycles after the event missed it", name, lead));
+      return;
+    end
+    status_trial(kind, index, 0, lead, high, seen);
+    report::count();
+    if (seen) begin
+      report::fail($sformatf("%s: a read saw an event launched %0d cycles later", name, high));
+      return;
+    end
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      status_trial(kind, index, 0, lead, middle, seen);
+      if (seen) begin
+        low = middle;
+      end else begin
+        high = middle;
+      end
+    end
+    turn = high;
+
+    // Reads and writes at the offsets around it
+    status_probe::meetings.delete();
+    turns = 0;
+    outcomes = "";
+    for (int k = 0; k < 5; k++) begin
+      int offset;
+      offset = turn - 2 + k;
+      status_trial(kind, index, 0, lead, offset, read_seen[k]);
+      status_trial(kind, index, 1, lead, offset, kept[k]);
+      outcomes = {outcomes, $sformatf(" %0d", kept[k])};
+      report::count();
+      if (read_seen[k] != (offset < turn)) begin
+        report::fail($sformatf("%s: a read at offset %0d saw %0d, against the reads before", name,
+                       offset, read_seen[k]));
+      end
+      report::count();
+      if (kept[k] != (offset >= turn)) begin
+        string when;
+        when = (offset == turn) ? "in the cycle of its clear"
+             : (offset > turn) ? $sformatf("%0d cycles after its clear", offset - turn)
+             : $sformatf("%0d cycles before its clear", turn - offset);
+        report::fail($sformatf("%s: a write with the event %s left the bit %0d, expected %0d", name,
+                       when, kept[k], offset >= turn));
+      end
+      if (k > 0 && !kept[k - 1] && kept[k]) begin
+        turns++;
+      end
+    end
+
+    // The outcome turns within one cycle step, so exactly one of these writes met its event
+    // in one cycle
+    $display("STATUS.%s: reads miss the event from offset %0d on; writes at offsets %0d to %0d leave%s",
+             name, turn, turn - 2, turn + 2, outcomes);
+    report::count();
+    if (turns != 1) begin
+      report::fail($sformatf("%s: the writes did not meet the event in one cycle", name));
+    end
+    if (status_probe::attached) begin
+      string seen_inside;
+      seen_inside = "";
+      foreach (status_probe::meetings[i]) begin
+        seen_inside = {seen_inside, $sformatf(" %0d", status_probe::meetings[i])};
+      end
+      $display("STATUS.%s: inside the block the clear met the event at offsets%s", name, seen_inside);
+      report::count();
+      if (status_probe::meetings.size() != 1 || status_probe::meetings[0] != turn) begin
+        report::fail($sformatf("%s: the probe saw the clear meet the event at offsets%s, the ports at %0d",
+                       name, seen_inside, turn));
+      end
+    end
+  endtask
+
+  task automatic status_meetings();
+    reg_write(ADDR_CTRL, 32'd0);
+    wait_idle();
+    reg_write(ADDR_BUCKET_SIZE, 32'd0);
+    reg_write(ADDR_BUCKET_DRAIN, 32'd0);
+    reg_write(ADDR_DEFAULT_TARGET, 32'd0);
+    reg_write(ADDR_DEFAULT_RATIO, 32'h0000_1000);
+    reg_write(ADDR_CTRL, 32'd1);
+    report::count();
+    if ($test$plusargs("status_probe") && !status_probe::attached) begin
+      report::fail("the status probe was asked for and is not bound");
+    end else if (!status_probe::attached) begin
+      $display("no status probe in this run: the meetings rest on the ports alone");
+    end
+
+    // A stale record and a lone candidate 1 block in an open row
+    meet_row = 8'd2;
+    stim.push_pair(2'd0, 0, meet_row, 0);
+    wait_settled();
+    status_sweep(EVENT_STALE, STATUS_LA_STALE, 4, "la_stale");
+    status_sweep(EVENT_LONE, STATUS_PAIR_ERROR, 8, "pair_error (lone candidate 1)");
+
+    // Rows ended by the next row's first beat, each after one pair, and searched with no
+    // record and a bucket of size 0
+    launch_status_event(EVENT_BREAK);
+    wait_settled();
+    status_sweep(EVENT_BREAK, STATUS_PAIR_ERROR, 4, "pair_error (row ended by rule 2)");
+    status_sweep(EVENT_BREAK, STATUS_LA_MISSING, 80, "la_missing");
+    status_sweep(EVENT_BREAK, STATUS_BUCKET_OVERFLOW, 80, "bucket_overflow");
+
+    stim.push_pair(2'd0, 0, meet_row, 1);
+    finish_stream("status meetings");
+    reg_write(ADDR_STATUS, 32'h0000_1F00);
+    reg_expect(ADDR_STATUS, 32'h0000_0003, "STATUS clear after the meetings");
   endtask
 
   // Core reset in mid-traffic
