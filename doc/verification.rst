@@ -50,7 +50,8 @@ transaction-level scoreboard (``tb/rcmd_scoreboard.sv``). Its eleven runs:
        coefficients into one bin of every lane so that sums pass 2^28
    * - ``config``
      - protected writes while enabled and while busy, unmapped and malformed accesses,
-       table read-back, W1C status
+       table read-back, W1C status, another slave's wait states on ``hready``, and a write
+       of one to each status bit that meets a new event in one core cycle
    * - ``core_reset``
      - ``rst_n`` in mid-traffic with both valids high, every register read back, an
        access in the first cycle after the reset
@@ -68,9 +69,76 @@ Every check of the bench was seen to fail on a deliberate fault in a copy (a cos
 one, the tie rule reversed, fullness off by one, a lost update, a missing flag, tighter
 latency and throughput bounds, a wrong line in a case file).
 
-Through the sign-off command (``build/signoff/full6``) all runs passed in about 32 s of
-simulation, coverage passed, and the mutant check caught 28 of 30 mutants of the main
-draw and 19 of 20 of the control draw.
+Through the sign-off command's bench, coverage and mutant checks (``make function``,
+``build/signoff/function``) all runs passed in 35 s of simulation, against 32 s in the
+full pass before the two sections below were added (``build/signoff/full6``). The
+``config`` run grew from 38 to 61 µs of simulated time, 3% more for all runs together.
+Coverage passed (99.8% of lines, 98.7% of branches), and the mutant check caught 28 of 30
+mutants of the main draw and 19 of 20 of the control draw, with the same survivors as
+before.
+
+Another slave
+^^^^^^^^^^^^^
+
+For part of the ``config`` run the bench puts a second slave on the bus. ``hready`` is
+then the ``hreadyout`` of whichever slave owns the data phase, and a pipelined master
+presents each address phase right behind the one before it. The other slave inserts 0 to
+6 wait states, so address phases to the block are held through them, and one of them
+appears partway through the waits (an IDLE that turns into a transfer). Meanwhile
+``hwdata`` carries the other slave's write data, and the other slave's own transfers use
+the block's offsets, among them a write of 3 to ``CTRL``. If the block took an address
+phase while ``hready`` was low, that data would land in its registers. The bench checks
+every read, write and ERROR response of the block, that its data phases start with
+``hreadyout`` low, and that ``hreadyout`` is high and ``hresp`` low outside them. It then
+reads every register back. Two faulty copies of the bridge fail these checks in the
+simulator (``make bench-sim TEST=config``). A copy that decodes an address phase without
+``hready`` fails 20 checks, and a copy whose capture flops are not held by ``hready``
+fails 2.
+
+Status writes against events
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The interface (*Where requests meet*) says that a W1C write and a new event on one status
+bit in one cycle leave the bit set. The write reaches the core through the crossing, so
+the bench cannot drive the two into one cycle directly. It starts the STATUS access at a
+fixed ``hclk`` edge and launches the event a chosen number of core cycles later. A read
+started at that edge takes the register's value in the cycle in which a write would clear
+it. By bisection the bench finds the first offset whose event such a read misses. Reads
+and writes are then repeated at the two offsets before it, at that offset and at the two
+after it. The reads must miss the event from that offset on, and the writes must leave
+the bit set from that offset on. Because the outcome of the writes changes within one
+core cycle of offset, exactly one of those writes met its event in the same cycle. The
+bench prints the offsets and checks this. All of it is judged from STATUS reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - event, launched from the ports
+     - offset of the meeting (``config`` run)
+   * - ``la_stale``
+     - a record for the open row
+     - 15
+   * - ``pair_error``
+     - a candidate 1 block with no candidate 0
+     - 13
+   * - ``pair_error``
+     - the next row's first beat, which ends the open row by rule 2
+     - 15
+   * - ``la_missing``
+     - the search of that row, which has no record
+     - 152
+   * - ``bucket_overflow``
+     - the same search, with ``BUCKET_SIZE`` 0
+     - 112
+
+The read's sampling cycle is a fact of the RTL, not of the interface. ``make bench-sim``
+therefore binds a probe (``tb/probes/rcmd_status_probe.sv``) into the status register, and
+the bench checks that the clear and the event met inside the block at exactly the offset
+that the ports gave. The bench run by the sign-off command reaches nothing inside the
+design, so it has no probe and relies on the ports alone. A copy of the status register in
+which the clear wins fails all five sweeps. The two probe checks fail when the bench is
+told to expect the meeting one cycle later, and when the probe is asked for but not bound.
 
 Surviving mutants
 ^^^^^^^^^^^^^^^^^
@@ -123,11 +191,11 @@ Not covered
 -----------
 
 * Row saturation (more than 2^24 - 1 beats in one row) is not simulated; it takes about
-  17 million cycles.
-* A W1C write meeting a new status event in the same cycle is covered by a unit bench of
-  the configuration registers outside the repository, not by the top-level bench.
-* The ``hready`` input driven low by another slave is not exercised; the bench has a
-  single slave.
+  17 million cycles. For the same reason no write of one to ``row_saturated`` meets its
+  event. The other four status bits are covered.
+* With another slave on the bus, only single NONSEQ transfers are exercised. Bursts
+  (SEQ and BUSY) during its wait states, a master that cancels its next transfer in the
+  second cycle of an ERROR, and a reset of either domain during its wait states are not.
 * Scan capture (``scan_en`` low with ``test_mode`` high) is not simulated; only shift is.
 * The SRAM models are the project's own, and the SRAMs' timing views are typical only,
   so every figure on a path through an SRAM is an estimate.
