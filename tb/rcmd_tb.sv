@@ -108,10 +108,40 @@ module rcmd_tb;
   string test_name;
   int unsigned seed;
 
-  // Single slave on the bus, so hready follows hreadyout
-  bit hready_forced;
-  logic hready_force_value;
-  assign hready = hready_forced ? hready_force_value : hreadyout;
+  // hready is the hreadyout of the slave whose data phase is on the bus. Until a test adds
+  // another slave, this block is the only one and the bus idles on it.
+  typedef enum logic [1:0] {
+    OWNER_NONE,
+    OWNER_BLOCK,
+    OWNER_OTHER
+  } data_owner_t;
+
+  bit other_slave_on;
+  logic other_hsel;
+  int other_waits;
+  int other_waits_left;
+  data_owner_t data_owner;
+
+  assign hready = !other_slave_on ? hreadyout
+                : (data_owner == OWNER_BLOCK) ? hreadyout
+                : (data_owner == OWNER_OTHER) ? (other_waits_left == 0)
+                : 1'b1;
+
+  // The other slave inserts other_waits wait states into each of its transfers
+  always @(posedge hclk) begin
+    if (hready === 1'b1) begin
+      if (hsel === 1'b1) begin
+        data_owner <= OWNER_BLOCK;
+      end else if (other_hsel === 1'b1 && htrans[1] === 1'b1) begin
+        data_owner <= OWNER_OTHER;
+        other_waits_left <= other_waits;
+      end else begin
+        data_owner <= OWNER_NONE;
+      end
+    end else if (other_waits_left > 0) begin
+      other_waits_left <= other_waits_left - 1;
+    end
+  end
 
   // Clocks
   initial begin
@@ -429,6 +459,7 @@ module rcmd_tb;
   // AHB-Lite master
 
   logic ahb_ready_seen;
+  logic ahb_hready_seen;
   logic ahb_resp_seen;
   logic [31:0] ahb_rdata_seen;
   logic ahb_reset_seen;
@@ -436,6 +467,7 @@ module rcmd_tb;
 
   always @(posedge hclk) begin
     ahb_ready_seen = hreadyout;
+    ahb_hready_seen = hready;
     ahb_resp_seen = hresp;
     ahb_rdata_seen = hrdata;
     ahb_reset_seen = hresetn;
@@ -634,6 +666,154 @@ module rcmd_tb;
     end else if (data !== wanted) begin
       report::fail($sformatf("read of %s (%0h): seen %0h, expected %0h", name, addr, data, wanted));
     end
+  endtask
+
+  // Pipelined master on a bus shared with another slave. Each address phase follows the
+  // previous one at once, so it waits out the data phase before it whenever hready is low.
+  typedef struct {
+    bit to_block;
+    bit write;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    int waits;
+    int idle_first;
+    bit error;
+  } bus_op_t;
+
+  function automatic bus_op_t block_op(bit write, logic [11:0] addr, logic [31:0] wdata = 0,
+                                       int idle_first = 0, bit error = 0);
+    bus_op_t op;
+    op.to_block = 1;
+    op.write = write;
+    op.addr = addr;
+    op.wdata = wdata;
+    op.waits = 0;
+    op.idle_first = idle_first;
+    op.error = error;
+    return op;
+  endfunction
+
+  function automatic bus_op_t other_op(bit write, logic [11:0] addr, logic [31:0] wdata, int waits);
+    bus_op_t op;
+    op.to_block = 0;
+    op.write = write;
+    op.addr = addr;
+    op.wdata = wdata;
+    op.waits = waits;
+    op.idle_first = 0;
+    op.error = 0;
+    return op;
+  endfunction
+
+  bus_op_t bus_ops [$];
+  int bus_next;
+  int bus_address_op;
+  int bus_idle_left;
+
+  // The next operation goes on the bus once its IDLE cycles are spent, else IDLE does
+  task automatic bus_present();
+    if (bus_next < bus_ops.size() && bus_idle_left == 0) begin
+      hsel <= bus_ops[bus_next].to_block;
+      other_hsel <= !bus_ops[bus_next].to_block;
+      haddr <= bus_ops[bus_next].addr;
+      htrans <= 2'b10;
+      hwrite <= bus_ops[bus_next].write;
+      hsize <= 3'd2;
+      other_waits <= bus_ops[bus_next].waits;
+      bus_address_op = bus_next;
+      bus_next++;
+    end else begin
+      hsel <= 1'b0;
+      other_hsel <= 1'b0;
+      htrans <= 2'b00;
+      hwrite <= 1'b0;
+      bus_address_op = -1;
+    end
+  endtask
+
+  task automatic shared_bus();
+    int data_op;
+    int data_waits;
+    bit error_first_cycle;
+    int edges;
+
+    other_slave_on = 1;
+    bus_next = 0;
+    data_op = -1;
+    bus_idle_left = bus_ops[0].idle_first;
+    edges = 0;
+    @(ahb_edge);
+    bus_present();
+    forever begin
+      @(ahb_edge);
+      edges++;
+      if (edges > 2000) begin
+        report::fail("the shared bus sequence did not end");
+        break;
+      end
+
+      // Outside its own data phases the block is ready and answers nothing
+      if (data_op < 0 || !bus_ops[data_op].to_block) begin
+        report::count();
+        if (ahb_ready_seen !== 1'b1 || ahb_resp_seen !== 1'b0) begin
+          report::fail($sformatf("hreadyout %0b, hresp %0b while the block has no data phase (operation %0d)",
+                         ahb_ready_seen, ahb_resp_seen, data_op));
+        end
+      end
+      if (bus_address_op < 0 && bus_idle_left > 0) begin
+        bus_idle_left--;
+      end
+
+      // Wait states: the address phase is held, and an IDLE may turn into the next transfer
+      if (ahb_hready_seen !== 1'b1) begin
+        if (data_op >= 0 && bus_ops[data_op].to_block) begin
+          data_waits++;
+          error_first_cycle = ahb_resp_seen === 1'b1;
+        end
+        if (bus_address_op < 0) begin
+          bus_present();
+        end
+        continue;
+      end
+
+      // The data phase ends
+      if (data_op >= 0 && bus_ops[data_op].to_block) begin
+        bus_op_t op;
+        bit error;
+        op = bus_ops[data_op];
+        error = ahb_resp_seen === 1'b1;
+        report::count();
+        if (error != op.error || (error && !error_first_cycle) || data_waits == 0) begin
+          report::fail($sformatf("%s of %0h on the shared bus: %s after %0d wait states, expected %s",
+                         op.write ? "write" : "read", op.addr, error ? "ERROR" : "OKAY", data_waits,
+                         op.error ? "ERROR" : "OKAY"));
+        end else if (!error && op.write) begin
+          model.apply_write(op.addr, op.wdata);
+        end else if (!error && ahb_rdata_seen !== model.read_value(op.addr)) begin
+          report::fail($sformatf("read of %0h on the shared bus: seen %0h, expected %0h", op.addr,
+                         ahb_rdata_seen, model.read_value(op.addr)));
+        end
+      end
+
+      // The address phase on the bus is taken, and the next one follows
+      data_op = bus_address_op;
+      data_waits = 0;
+      error_first_cycle = 0;
+      if (data_op >= 0) begin
+        hwdata <= bus_ops[data_op].write ? bus_ops[data_op].wdata : 32'hFFFF_FFFF;
+        if (bus_next < bus_ops.size()) begin
+          bus_idle_left = bus_ops[bus_next].idle_first;
+        end
+      end
+      bus_present();
+      if (data_op < 0 && bus_address_op < 0 && bus_next >= bus_ops.size()) begin
+        break;
+      end
+    end
+    bus_idle();
+    other_hsel <= 1'b0;
+    @(ahb_edge);
+    other_slave_on = 0;
   endtask
 
   // Waits
@@ -844,8 +1024,11 @@ module rcmd_tb;
     hburst = 0;
     hprot = 0;
     hwdata = 0;
-    hready_forced = 0;
-    hready_force_value = 1;
+    other_slave_on = 0;
+    other_hsel = 0;
+    other_waits = 0;
+    other_waits_left = 0;
+    data_owner = OWNER_NONE;
     scan_en = 0;
     scan_in = 0;
     test_mode = 0;
@@ -1534,6 +1717,31 @@ module rcmd_tb;
     end
     reg_expect(ADDR_BUCKET_DRAIN, 32'h1357_9BDF, "BUCKET_DRAIN written with hwdata changing");
 
+    // Another slave on the bus. Its wait states hold an address phase to the block, and its
+    // write data is on hwdata meanwhile, so an address phase taken early writes that data.
+    // Its own transfers name the block's offsets, so one taken by the block shows too.
+    bus_ops.delete();
+    bus_ops.push_back(other_op(1, ADDR_BUCKET_DRAIN, 32'hBAD0_0001, 1));
+    bus_ops.push_back(block_op(1, ADDR_DEFAULT_TARGET, 32'h0101_0001));
+    bus_ops.push_back(block_op(0, ADDR_DEFAULT_TARGET));
+    bus_ops.push_back(other_op(0, ADDR_DEFAULT_TARGET, 32'hBAD0_0002, 5));
+    bus_ops.push_back(block_op(1, ADDR_BUCKET_DRAIN, 32'h0505_0005));
+    bus_ops.push_back(other_op(1, ADDR_BUCKET_DRAIN, 32'hBAD0_0003, 3));
+    bus_ops.push_back(block_op(0, ADDR_BUCKET_DRAIN, 0, 2));
+    bus_ops.push_back(other_op(1, ADDR_EST_A, 32'hBAD0_0004, 4));
+    bus_ops.push_back(block_op(1, 12'h028, 32'hBAD0_0005, 0, 1));
+    bus_ops.push_back(other_op(0, ADDR_EST_A, 32'hBAD0_0006, 2));
+    bus_ops.push_back(block_op(1, ADDR_EST_A, 32'h1234_5678));
+    bus_ops.push_back(other_op(1, ADDR_EST_A, 32'hBAD0_0007, 0));
+    bus_ops.push_back(block_op(0, ADDR_EST_A));
+    bus_ops.push_back(other_op(1, ADDR_DEFAULT_TARGET, 32'hBAD0_0008, 6));
+    bus_ops.push_back(other_op(1, ADDR_CTRL, 32'h0000_0003, 2));
+    bus_ops.push_back(other_op(0, ADDR_STATUS, 32'hBAD0_0009, 1));
+    bus_ops.push_back(block_op(0, ADDR_DEFAULT_TARGET, 0, 3));
+    bus_ops.push_back(block_op(0, ADDR_CTRL));
+    shared_bus();
+    check_configuration("after transfers with another slave", 0);
+
     // Sticky status bits and write one to clear
     reg_write(ADDR_CTRL, 32'd1);
     stim.push_block(stim.descriptor(1, 2'd0, 0, 1, 0));
@@ -1551,6 +1759,224 @@ module rcmd_tb;
     reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
     reg_expect(ADDR_STATUS, model.status_value(1), "STATUS after clearing all");
     reg_expect(ADDR_STATUS, 32'h0000_0003, "STATUS clear");
+    status_meetings();
+  endtask
+
+  // A write of one to a status bit against a new event on it. The write reaches the core
+  // through the crossing, so its core cycle is found from the ports: a STATUS read started
+  // at the same hclk edge samples the register in the cycle in which the write clears it.
+  // The event is launched at core cycle offsets around the first that such a read misses,
+  // and a write at that offset meets the event in its cycle.
+  typedef enum int {
+    EVENT_STALE,
+    EVENT_LONE,
+    EVENT_BREAK
+  } status_event_t;
+
+  logic [7:0] meet_row;
+
+  task automatic launch_status_event(status_event_t kind);
+    beat_t head;
+    case (kind)
+      EVENT_STALE: begin
+        stim.push_record(stim.random_record(0, meet_row));
+      end
+      EVENT_LONE: begin
+        stim.push_block(stim.descriptor(1, 2'd0, 0, meet_row, 0));
+      end
+      default: begin
+        // Header bits keep every candidate over a bucket of size 0
+        meet_row++;
+        head = stim.descriptor(0, 2'd0, 0, meet_row, 0);
+        head.hdr_bits = 12'd100;
+        stim.push_block(head);
+        head.cand = 1;
+        stim.push_block(head);
+      end
+    endcase
+  endtask
+
+  task automatic wait_settled();
+    int cycles;
+    wait_stream_done();
+    wait_records_done();
+    cycles = 0;
+    while ((model.decisions.size() > 0 || model.row_qps.size() > 0) && cycles < 1000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    wait_cycles(16);
+  endtask
+
+  // The access starts `lead` hclk cycles after an hclk edge and the event `offset` core
+  // cycles after it. A read gives the bit as it saw it, a write the bit as a read then finds it.
+  task automatic status_trial(status_event_t kind, int index, bit write, int lead, int offset,
+                              output bit seen);
+    logic [31:0] mask;
+    logic [31:0] data;
+    logic [31:0] after;
+    logic [31:0] unused;
+    bit error;
+    bit aborted;
+    mask = 32'd1 << index;
+    status_probe::tag = write ? offset : -1;
+    @(ahb_edge);
+    fork
+      begin
+        repeat (lead - 1) @(ahb_edge);
+        ahb_transfer(write, ADDR_STATUS, 3'd2, write ? mask : 32'd0, 0, data, error, aborted);
+      end
+      begin
+        repeat (offset) @(negedge clk);
+        report::count();
+        if ((kind == EVENT_STALE) ? (la_ready !== 1'b1) : (coef_ready !== 1'b1)) begin
+          report::fail($sformatf("stream not ready when the event at offset %0d was launched", offset));
+        end
+        launch_status_event(kind);
+      end
+    join
+    wait_settled();
+    status_probe::tag = -1;
+    reg_read(ADDR_STATUS, after, error);
+    report::count();
+    if (error || aborted) begin
+      report::fail($sformatf("STATUS access at offset %0d ended ERROR", offset));
+    end
+    if ((after & ~mask & 32'h0000_1F00) !== (model.status_value(1) & ~mask & 32'h0000_1F00)) begin
+      report::fail($sformatf("STATUS %0h after the trial at offset %0d, expected %0h apart from bit %0d",
+                     after, offset, model.status_value(1), index));
+    end
+    if (!write && after[index] !== 1'b1) begin
+      report::fail($sformatf("the event at offset %0d did not set STATUS bit %0d", offset, index));
+    end
+    seen = write ? after[index] : data[index];
+    ahb_transfer(1, ADDR_STATUS, 3'd2, mask, 0, unused, error, aborted);
+    model.apply_write(ADDR_STATUS, mask);
+  endtask
+
+  task automatic status_sweep(status_event_t kind, int index, int lead, string name);
+    int low;
+    int high;
+    int turn;
+    int turns;
+    bit seen;
+    bit read_seen [5];
+    bit kept [5];
+    string outcomes;
+
+    // The first offset at which the read misses the event
+    low = 0;
+    high = 2 * lead + 64;
+    status_trial(kind, index, 0, lead, low, seen);
+    report::count();
+    if (!seen) begin
+      report::fail($sformatf("%s: a read %0d hclk cycles after the event missed it", name, lead));
+      return;
+    end
+    status_trial(kind, index, 0, lead, high, seen);
+    report::count();
+    if (seen) begin
+      report::fail($sformatf("%s: a read saw an event launched %0d cycles later", name, high));
+      return;
+    end
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      status_trial(kind, index, 0, lead, middle, seen);
+      if (seen) begin
+        low = middle;
+      end else begin
+        high = middle;
+      end
+    end
+    turn = high;
+
+    // Reads and writes at the offsets around it
+    status_probe::meetings.delete();
+    turns = 0;
+    outcomes = "";
+    for (int k = 0; k < 5; k++) begin
+      int offset;
+      offset = turn - 2 + k;
+      status_trial(kind, index, 0, lead, offset, read_seen[k]);
+      status_trial(kind, index, 1, lead, offset, kept[k]);
+      outcomes = {outcomes, $sformatf(" %0d", kept[k])};
+      report::count();
+      if (read_seen[k] != (offset < turn)) begin
+        report::fail($sformatf("%s: a read at offset %0d saw %0d, against the reads before", name,
+                       offset, read_seen[k]));
+      end
+      report::count();
+      if (kept[k] != (offset >= turn)) begin
+        string when;
+        when = (offset == turn) ? "in the cycle of its clear"
+             : (offset > turn) ? $sformatf("%0d cycles after its clear", offset - turn)
+             : $sformatf("%0d cycles before its clear", turn - offset);
+        report::fail($sformatf("%s: a write with the event %s left the bit %0d, expected %0d", name,
+                       when, kept[k], offset >= turn));
+      end
+      if (k > 0 && !kept[k - 1] && kept[k]) begin
+        turns++;
+      end
+    end
+
+    // The outcome turns within one cycle step, so exactly one of these writes met its event
+    // in one cycle
+    $display("STATUS.%s: reads miss the event from offset %0d on; writes at offsets %0d to %0d leave%s",
+             name, turn, turn - 2, turn + 2, outcomes);
+    report::count();
+    if (turns != 1) begin
+      report::fail($sformatf("%s: the writes did not meet the event in one cycle", name));
+    end
+    if (status_probe::attached) begin
+      string seen_inside;
+      seen_inside = "";
+      foreach (status_probe::meetings[i]) begin
+        seen_inside = {seen_inside, $sformatf(" %0d", status_probe::meetings[i])};
+      end
+      $display("STATUS.%s: inside the block the clear met the event at offsets%s", name, seen_inside);
+      report::count();
+      if (status_probe::meetings.size() != 1 || status_probe::meetings[0] != turn) begin
+        report::fail($sformatf("%s: the probe saw the clear meet the event at offsets%s, the ports at %0d",
+                       name, seen_inside, turn));
+      end
+    end
+  endtask
+
+  task automatic status_meetings();
+    reg_write(ADDR_CTRL, 32'd0);
+    wait_idle();
+    reg_write(ADDR_BUCKET_SIZE, 32'd0);
+    reg_write(ADDR_BUCKET_DRAIN, 32'd0);
+    reg_write(ADDR_DEFAULT_TARGET, 32'd0);
+    reg_write(ADDR_DEFAULT_RATIO, 32'h0000_1000);
+    reg_write(ADDR_CTRL, 32'd1);
+    report::count();
+    if ($test$plusargs("status_probe") && !status_probe::attached) begin
+      report::fail("the status probe was asked for and is not bound");
+    end else if (!status_probe::attached) begin
+      $display("no status probe in this run: the meetings rest on the ports alone");
+    end
+
+    // A stale record and a lone candidate 1 block in an open row
+    meet_row = 8'd2;
+    stim.push_pair(2'd0, 0, meet_row, 0);
+    wait_settled();
+    status_sweep(EVENT_STALE, STATUS_LA_STALE, 4, "la_stale");
+    status_sweep(EVENT_LONE, STATUS_PAIR_ERROR, 8, "pair_error (lone candidate 1)");
+
+    // Rows ended by the next row's first beat, each after one pair, and searched with no
+    // record and a bucket of size 0
+    launch_status_event(EVENT_BREAK);
+    wait_settled();
+    status_sweep(EVENT_BREAK, STATUS_PAIR_ERROR, 4, "pair_error (row ended by rule 2)");
+    status_sweep(EVENT_BREAK, STATUS_LA_MISSING, 80, "la_missing");
+    status_sweep(EVENT_BREAK, STATUS_BUCKET_OVERFLOW, 80, "bucket_overflow");
+
+    stim.push_pair(2'd0, 0, meet_row, 1);
+    finish_stream("status meetings");
+    reg_write(ADDR_STATUS, 32'h0000_1F00);
+    reg_expect(ADDR_STATUS, 32'h0000_0003, "STATUS clear after the meetings");
   endtask
 
   // Core reset in mid-traffic
