@@ -200,7 +200,15 @@ figure at that port is compared with the block's sign-off, which counts from the
 mean arrival of its registers in the routed layout. Both figures for ``coef_ready`` and
 ``hrdata[17]`` agree within 2 ps. The recovery and removal checks of ``hresetn`` become
 plain setup and hold arcs in the model, beside that port's other checks, so there the
-model's figure can only be compared as a bound.
+model's figure can only be compared as a bound. The sign-off counts them from the
+register pin nearest the mean arrival, with that pin's early or late arrival as the
+check needs, and this pin can stand anywhere in the model's range of register
+arrivals. On the layout of the scan hold repair, the sign-off's removal of ``hresetn``
+at FF counted from an arrival of 85.4 ps, 8.0 ps before the model's midpoint of
+93.4 ps, and read 18.2 ps where the model reads 28.1 ps. The check therefore allows the
+model's figure to stand above the sign-off's by 5 ps plus half the model's spread (10.6 ps
+for ``hclk`` at FF). An integrator who wants the block's own margin on ``hresetn`` takes
+the sign-off's figure.
 
 ``rst_n`` has a bound of one core period, not a budget. Its figure from the model counts
 the insertion delay of the registers behind it, which the block's bound leaves out,

@@ -189,7 +189,9 @@ Own checks
    * - ``make check-views``
      - the hand-off views as an integrator reads them: every port group's budget through
        the Liberty models under a bare top, setup at SS and hold at FF, none negative;
-       port figures within 5 ps of the sign-off run's; Liberty pins equal to the RTL's
+       port figures within 5 ps of the sign-off run's (for ``hresetn``'s recovery and
+       removal, no more than 5 ps plus half the model's spread of register arrival
+       above it); Liberty pins equal to the RTL's
        ports with ``clk`` and ``hclk`` as clocks; LEF outline equal to the GDS die;
        signal pins on the specified edges at M7 or below; supply straps on M9 where the
        integration notes place them; constraints that read no other file

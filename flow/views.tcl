@@ -12,8 +12,11 @@ if {[info exists ::env(VIEW_KIND)]} {
 }
 set ::clock_tree_built 1
 
-# Abstract
+# Abstract, with the clock ports marked as clocks
 if {$view_kind eq "abstract"} {
+  foreach port {clk hclk} {
+    [[ord::get_db_block] findBTerm $port] setSigType CLOCK
+  }
   write_abstract_lef -bloat_occupied_layers $view_dir/rcmd.lef
   exit
 }

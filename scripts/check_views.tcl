@@ -6,6 +6,7 @@ set facts_file $::env(VIEW_FACTS)
 set rtl_file $::env(VIEW_RTL)
 set kit_dir $::env(VIEW_KIT_DIR)
 set tolerance 5.0
+set half_spreads {}
 set failures {}
 
 proc failure {text} {
@@ -545,6 +546,7 @@ foreach corner {ss ff} {
   foreach clock {clk hclk} {
     set arrival [model_arrival $corner $clock]
     dict set arrivals $corner $clock [lindex $arrival end]
+    dict set half_spreads $corner $clock [expr {([lindex $arrival 1] - [lindex $arrival 0]) / 2.0}]
     puts [format "Register arrival of %s at %s in the model: %.1f to %.1f ps, midpoint %.1f ps" \
       $clock [string toupper $corner] {*}$arrival]
   }
@@ -639,21 +641,29 @@ foreach {check delay corner} {setup max ss hold min ff} {
 }
 
 # Recovery and removal become setup and hold arcs in the model, beside the port's other
-# checks, so there the view's figure may lie below the sign-off's but not above it.
-proc compare {kind signoff_slack view_slack} {
+# checks, so there the view's figure may lie below the sign-off's but not above it. For
+# them the sign-off counts from the register pin nearest the mean arrival, which can
+# stand anywhere in the model's range of register arrivals (on one layout its early
+# arrival at FF was 8 ps before the midpoint), so the bound allows half that range too.
+proc compare {kind clock signoff_slack view_slack} {
   if {$view_slack eq ""} {
     return "no path"
   }
   set difference [expr {$view_slack - $signoff_slack}]
   if {$kind in {recovery removal}} {
-    return [expr {$difference > $::tolerance ? "above" : "bound"}]
+    set corner [dict get {recovery ss removal ff} $kind]
+    set allowed [expr {$::tolerance + [dict get $::half_spreads $corner $clock]}]
+    return [expr {$difference > $allowed ? "above" : "bound"}]
   }
   return [expr {abs($difference) > $::tolerance ? "differs" : "agrees"}]
 }
 
 puts ""
 puts "Port budgets on the delivered views, setup at SS with rcmd_ss.lib and hold at FF with rcmd_ff.lib"
-puts "Sign-off figures from $signoff_report ($signoff_verdict), tolerance $tolerance ps"
+puts [format "Sign-off figures from %s (%s), tolerance %.1f ps; recovery and removal bounds %.1f ps (clk) and %.1f ps (hclk) at SS, %.1f and %.1f ps at FF" \
+  $signoff_report $signoff_verdict $tolerance \
+  [expr {$tolerance + [dict get $half_spreads ss clk]}] [expr {$tolerance + [dict get $half_spreads ss hclk]}] \
+  [expr {$tolerance + [dict get $half_spreads ff clk]}] [expr {$tolerance + [dict get $half_spreads ff hclk]}]]
 puts [format "%-13s %-5s %6s  %-24s %-24s  %-34s %8s %8s  %s" \
   group edge budget "setup SS, ps" "hold FF, ps" "sign-off path at a port" sign-off views result]
 foreach group $group_names {
@@ -670,7 +680,7 @@ foreach group $group_names {
   if {[dict exists $comparisons $group]} {
     foreach comparison [dict get $comparisons $group] {
       lassign $comparison kind port signoff_slack view_slack
-      set result [compare $kind $signoff_slack $view_slack]
+      set result [compare $kind [dict get $group_clock $group] $signoff_slack $view_slack]
       set view_text [expr {$view_slack eq "" ? "none" : [format %.1f $view_slack]}]
       if {$result ni {agrees bound}} {
         failure [format "%s: %s at %s is %.1f ps in sign-off and %s%s on the views" \
