@@ -71,3 +71,21 @@ built. Area is standard-cell area in um2, macros excluded.
      -
      -
      - 11291
+   * - :doc:`07_scan_hold_repair`
+     - 3b34c3e
+     - GDS, sign-off slack and electrical checks
+     - +17.8
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 10702
+   * - :doc:`08_clean_signoff`
+     - da9ed6f
+     - clean checkout to GDS, whole sign-off: SIGNOFF PASS
+     - +17.8
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 10702
