@@ -197,13 +197,13 @@ earliest and latest register arrival that the model reports behind a ``BUFx2`` d
 the clock pin. Setup is timed at SS with ``rcmd_ss.lib`` and hold at FF with
 ``rcmd_ff.lib``, each in its own scene. Where the sign-off report names a port, the
 figure at that port is compared with the block's sign-off, which counts from the
-mean arrival of its registers in the routed layout. Both figures for ``coef_ready`` and
-``hrdata[17]`` agree within 2 ps. The recovery and removal checks of ``hresetn`` become
+mean arrival of its registers in the routed layout. In the release run the figures for
+``coef_ready`` (output setup) and ``hrdata[26]`` (output hold) agree within 4 ps. The recovery and removal checks of ``hresetn`` become
 plain setup and hold arcs in the model, beside that port's other checks, so there the
 model's figure can only be compared as a bound. The sign-off counts them from the
 register pin nearest the mean arrival, with that pin's early or late arrival as the
 check needs, and this pin can stand anywhere in the model's range of register
-arrivals. On the layout of the scan hold repair, the sign-off's removal of ``hresetn``
+arrivals. In the release run the sign-off's removal of ``hresetn``
 at FF counted from an arrival of 85.4 ps, 8.0 ps before the model's midpoint of
 93.4 ps, and read 18.2 ps where the model reads 28.1 ps. The check therefore allows the
 model's figure to stand above the sign-off's by 5 ps plus half the model's spread (10.6 ps
@@ -316,11 +316,10 @@ DRC and LVS.
 Figures
 -------
 
-The layout is that of sign-off run ``build/signoff/full6`` (SIGNOFF PASS, commit
-c6e8569, run record *Second full pass*). The views were rebuilt from the same routed
-database by ``make views``, and ``make check-views`` timed them and compared them with
-that run (run record *Hand-off views: the budgets through the models*, "views check"
-below).
+The layout is that of the release run (``build/signoff/rcmd`` of a fresh clone of
+commit 78abe75, SIGNOFF PASS with the release bars, run record *Release 1.0*). In the
+same ``make signoff``, ``make views`` wrote the set from that routed database, and
+``make check-views`` timed it and compared it with the run ("views check" below).
 
 .. list-table::
    :header-rows: 1
@@ -331,49 +330,52 @@ below).
      - run
    * - die
      - 187.866 x 134.19 um
-     - full6
+     - release
    * - static IR drop, ``VDD`` / ``VSS``, typical corner, pins ideal
-     - 1.69% (11.9 mV) / 1.78% (12.4 mV), limit 3%
-     - full6 (estimate)
+     - 1.69% (11.8 mV) / 1.77% (12.4 mV), limit 3%
+     - release (estimate)
    * - power on the workload, typical corner
-     - 63.4 mW, 53.0 mW of it in the SRAMs
-     - full6 (estimate)
+     - 63.1 mW, 53.0 mW of it in the SRAMs
+     - release (estimate)
    * - ``clk`` insertion in the models, at 40 ps input transition, SS / FF
-     - 220.9 to 260.7 ps / 130.9 to 157.2 ps
-     - views check, Liberty tables
+     - 219.4 to 259.5 ps / 130.9 to 156.3 ps
+     - release, Liberty tables
    * - ``hclk`` insertion in the models, at 40 ps input transition, SS / FF
-     - 131.0 to 150.4 ps / 78.8 to 88.7 ps
-     - views check, Liberty tables
+     - 131.5 to 150.5 ps / 79.1 to 89.1 ps
+     - release, Liberty tables
    * - register arrival behind a ``BUFx2`` driver, models, midpoint of earliest and
        latest, ``clk`` SS / FF
-     - 268.6 / 153.4 ps
+     - 267.2 / 153.0 ps
      - views check
    * - mean register arrival in sign-off, ``clk`` SS / FF
-     - 270.3 / 154.8 ps
-     - full6
+     - 269.3 / 154.0 ps
+     - release
    * - register arrival, models, midpoint, ``hclk`` SS / FF
-     - 168.3 / 93.1 ps
+     - 168.6 / 93.4 ps
      - views check
    * - mean register arrival in sign-off, ``hclk`` SS / FF
-     - 169.3 / 92.9 ps
-     - full6
+     - 169.4 / 93.0 ps
+     - release
    * - latest ``clk`` insertion with SRAM clock pins, SS
-     - 304.6 ps, limit 350
-     - clock report on the full6 build (run record *Second full pass*)
+     - 303.3 ps, limit 350
+     - clock report on the release build
    * - skew among all ``clk`` sinks with SRAM pins, SS
-     - 22.4 ps, limit 80 (sign-off, flops only: 22.9 ps)
-     - the same, and full6
+     - 22.5 ps, limit 80 (sign-off, flops only: 22.3 ps)
+     - the same, and release
    * - port registers from the mean arrival, SS
-     - 9.1 ps (``clk``), 2.6 ps (``hclk``)
-     - full6
+     - 9.9 ps (``clk``), 2.6 ps (``hclk``)
+     - release
    * - ``coef_ready`` output setup at SS, sign-off / models
-     - 187.5 / 189.4 ps
-     - full6 / views check
-   * - ``hrdata[17]`` output hold at FF, sign-off / models
-     - 52.0 / 51.8 ps
-     - full6 / views check
+     - 168.3 / 172.2 ps
+     - release / views check
+   * - ``hrdata[26]`` output hold at FF, sign-off / models
+     - 54.5 / 55.0 ps
+     - release / views check
+   * - ``hresetn`` removal at FF, sign-off / models (a bound)
+     - 18.2 / 28.1 ps
+     - release / views check
    * - ports counted from the clock pins instead of the register arrival
-     - setup -79.2 ps (``coef_ready``) at SS, hold -119.3 ps (``scan_in[6]``) at FF
+     - setup -95.0 ps (``coef_ready``) at SS, hold -117.7 ps (``scan_in[9]``) at FF
      - views check
 
 .. list-table:: Slack at the ports through the models, in ps (views check)
@@ -387,60 +389,60 @@ below).
    * - coefficients
      - west
      - 450
-     - 126.6 (``coef_valid``)
-     - 40.1 (``coef_data[127]``)
+     - 115.8 (``coef_valid``)
+     - 42.8 (``coef_data[86]``)
    * - descriptors
      - west
      - 450
-     - 84.1 (``blk_row[3]``)
-     - 36.7 (``blk_hdr_bits[9]``)
+     - 81.4 (``blk_row[1]``)
+     - 44.8 (``blk_hdr_bits[10]``)
    * - ``coef_ready``
      - west
      - 400
-     - 189.4
-     - 109.8
+     - 172.2
+     - 110.7
    * - lookahead
      - north
      - 550
-     - 126.4 (``la_valid``)
-     - 38.5 (``la_data[57]``)
+     - 133.0 (``la_valid``)
+     - 42.0 (``la_data[25]``)
    * - ``la_ready``
      - north
      - 400
-     - 204.9
-     - 110.0
+     - 242.2
+     - 120.0
    * - decisions
      - east
      - 400
-     - 317.9 (``md_valid``)
-     - 58.6 (``md_cost[28]``)
+     - 288.6 (``md_valid``)
+     - 70.3 (``md_cost[28]``)
    * - row QP
      - east
      - 400
-     - 329.1 (``rq_valid``)
-     - 56.3 (``rq_row[0]``)
+     - 328.2 (``rq_row[4]``)
+     - 66.7 (``rq_qp[2]``)
    * - AHB-Lite inputs
      - south
      - 1000
-     - 587.2 (``hsize[2]``)
-     - 23.0 (``hresetn``)
+     - 582.2 (``hsize[1]``)
+     - 28.1 (``hresetn``)
    * - AHB-Lite outputs
      - south
      - 1000
-     - 645.9 (``hreadyout``)
-     - 51.8 (``hrdata[17]``)
+     - 635.7 (``hreadyout``)
+     - 54.6 (``hrdata[27]``)
    * - scan inputs
      - south
      - 400
-     - 281.9 (``scan_in[15]``)
-     - 34.1 (``scan_in[6]``)
+     - 268.4 (``scan_in[15]``)
+     - 35.3 (``scan_in[9]``)
    * - scan outputs
      - south
      - 400
-     - 326.5 (``scan_out[10]``)
-     - 56.6 (``scan_out[12]``)
+     - 261.5 (``scan_out[11]``)
+     - 57.2 (``scan_out[1]``)
    * - ``rst_n``
      - south
      - bound 1000
-     - 1040.5 (overstated, see *Ports and timing*)
+     - 958.0 (overstated, see *Ports and timing*)
      -

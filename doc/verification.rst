@@ -71,8 +71,9 @@ latency and throughput bounds, a wrong line in a case file).
 
 Through the sign-off command's bench, coverage and mutant checks (``make function``,
 ``build/signoff/function``) all runs passed in 35 s of simulation, against 32 s in the
-full pass before the two sections below were added (``build/signoff/full6``). The
-``config`` run grew from 38 to 61 µs of simulated time, 3% more for all runs together.
+full pass before the two sections below were added (run record *Second full pass*). In
+the release run (run record *Release 1.0*) the bench took 33.5 s, with the same
+coverage and mutant figures. The ``config`` run grew from 38 to 61 µs of simulated time, 3% more for all runs together.
 Coverage passed (99.8% of lines, 98.7% of branches), and the mutant check caught 28 of 30
 mutants of the main draw and 19 of 20 of the control draw, with the same survivors as
 before.
@@ -214,8 +215,8 @@ Not covered
 * Scan capture (``scan_en`` low with ``test_mode`` high) is not simulated; only shift is.
 * ``make check-views`` compares the models with the block's own sign-off only at the
   ports that the sign-off report names, since the report gives the worst path of each
-  kind. Against ``build/signoff/full6`` that is ``coef_ready`` (output setup at SS) and
-  ``hrdata[17]`` (output hold at FF), with ``hresetn``'s recovery and removal as bounds;
+  kind. In the release run that is ``coef_ready`` (output setup at SS) and
+  ``hrdata[26]`` (output hold at FF), with ``hresetn``'s recovery and removal as bounds;
   the other port groups have no sign-off figure to meet.
 * The SRAM models are the project's own, and the SRAMs' timing views are typical only,
   so every figure on a path through an SRAM is an estimate.

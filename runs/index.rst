@@ -89,3 +89,12 @@ built. Area is standard-cell area in um2, macros excluded.
      - 0
      - 0
      - 10702
+   * - :doc:`09_release`
+     - 78abe75
+     - clean checkout to GDS, views and their check, sign-off with the release bars: SIGNOFF PASS
+     - +17.8
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 10702
