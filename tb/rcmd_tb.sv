@@ -148,7 +148,10 @@ module rcmd_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.0;
     end
-    hclk_period_ns = 2.0 * period_ns;
+    // The fabric clock has its own period, 2.0 ns at every grade of the core clock
+    if (!$value$plusargs("hclk_period_ns=%f", hclk_period_ns)) begin
+      hclk_period_ns = 2.0;
+    end
     clk = 0;
     forever begin
       #(period_ns / 2.0);
@@ -2419,7 +2422,8 @@ module rcmd_tb;
       seed = 1;
     end
     void'($urandom(seed));
-    $display("test %s, seed %0d, core clock period %0.3f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d, core clock period %0.3f ns, fabric clock period %0.3f ns",
+             test_name, seed, period_ns, hclk_period_ns);
     start_up();
     case (test_name)
       "workload": test_workload();
