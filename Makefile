@@ -2,23 +2,26 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-BUILD ?= build
 PYTHON ?= python3
 THREADS ?= 8
 
+include mk/grade.mk
 include tools/tools.mk
 include mk/front.mk
 include mk/back.mk
 include mk/finish.mk
 include mk/scan.mk
 
-.PHONY: FORCE bench-sim help model-test cases cases-check function xcheck equiv-placed early ci signoff signoff-run pictures
+.PHONY: FORCE bench-sim help model-test cases cases-check grade-files grade-files-check function bench \
+	xcheck equiv-placed early ci grade-1100 signoff signoff-run pictures
 
 help:
 	@echo "make ci          the checks of every landing (see README)"
 	@echo "make signoff     from a clean checkout to GDS, then sign-off"
 	@echo "make synth equiv floorplan place check-floorplan loop-report early xcheck"
 	@echo "make views check-views   hand-off views, and their check against the specification"
+	@echo "make slack-classes       setup and hold slack by class of path at global route"
+	@echo "GRADE=1100 with any of them: the 1.1 GHz speed grade, in build/grade_1100"
 
 # Reference model and the cases it writes
 model-test:
@@ -30,9 +33,20 @@ cases:
 cases-check:
 	$(PYTHON) model/make_cases.py --check --out tests/cases
 
-# Bench, coverage and mutants on the RTL, through the sign-off command
+# Design description and sign-off configuration of each speed grade, written from the
+# 1.0 GHz grade's
+grade-files:
+	$(PYTHON) scripts/grade_files.py
+
+grade-files-check:
+	$(PYTHON) scripts/grade_files.py --check
+
+# Bench, coverage and mutants on the RTL, through the sign-off command; or the bench alone
 function:
-	signoff run signoff/rcmd.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # Four-state simulation: no control output unknown after reset
 XCHECK_DIR = $(BUILD)/xcheck
@@ -62,10 +76,18 @@ equiv-placed: place $(PLACED_NETLIST)
 
 # Constraints and taps on the placed design
 early: place
-	signoff run signoff/rcmd.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+# The 1.1 GHz grade: its bench runs, and its layout through placement with the floorplan
+# and loop checks and its constraints held to its limits
+GRADE_CI_STEPS = bench synth place check-floorplan loop-report early
+
+grade-1100:
+	$(MAKE) --no-print-directory GRADE=1100 $(GRADE_CI_STEPS)
 
 # Every step runs, and the last line counts them
-CI_STEPS = model-test cases-check function xcheck synth place check-floorplan loop-report equiv-placed early
+CI_STEPS = model-test cases-check grade-files-check function xcheck synth place check-floorplan \
+	loop-report equiv-placed early grade-1100
 
 ci:
 	@passed=0; failed=0; failures=; \
@@ -85,7 +107,7 @@ SIGNOFF_STEPS = signoff-run check-views clock-report cell-mix loop-report-final 
 SIGNOFF_ARGS ?=
 
 signoff-run: views
-	signoff run signoff/rcmd.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/rcmd
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(SIGNOFF_NAME)
 
 signoff: views
 	@passed=0; failed=0; failures=; \
@@ -118,13 +140,14 @@ pictures:
 TEST ?= workload
 BENCH_FILES = $(RTL_FILES) rtl/models/fakeregfile_128x64.sv rtl/models/fakeram_256x64.sv \
 	tb/models/ICGx1_ASAP7_75t_R.sv $(KIT_CELL_MODELS) \
-	$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
+	$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))') \
 	tb/probes/rcmd_status_probe.sv
 
 bench-sim:
 	mkdir -p $(BUILD)/bench-sim
 	printf '%s\n' $(BENCH_FILES) > $(BUILD)/bench-sim/files.f
-	$(SIM_CMD) $(SIM_THREAD_ARGS) -f $(BUILD)/bench-sim/files.f --top rcmd_tb +test=$(TEST) +period_ns=1 +status_probe \
+	$(SIM_CMD) $(SIM_THREAD_ARGS) -f $(BUILD)/bench-sim/files.f --top rcmd_tb +test=$(TEST) +period_ns=$(CORE_PERIOD_NS) \
+	  +hclk_period_ns=$(FABRIC_PERIOD_NS) +status_probe \
 	  > $(BUILD)/bench-sim/$(TEST).log 2>&1 || { tail -20 $(BUILD)/bench-sim/$(TEST).log; exit 1; }
 	@tail -3 $(BUILD)/bench-sim/$(TEST).log
 	@tail -1 $(BUILD)/bench-sim/$(TEST).log | grep -q "BENCH PASS"

@@ -1,7 +1,15 @@
 # Functional mode of rcmd, in ps and fF
 
+# Core clock period, which also bounds the crossings and the asynchronous reset. The
+# constraints of a speed grade set it before they read this file; read alone, the file
+# is the 1.0 GHz grade's.
+if {![info exists ::rcmd_core_period]} {
+  set ::rcmd_core_period 1000
+}
+set core_period $::rcmd_core_period
+
 # Core clock
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -71,14 +79,15 @@ set_output_delay {*}$core_edge -min 0 $east_outputs
 # rst_n asserts asynchronously and is released through the reset synchronizer. The
 # synchronizer's bypass for test mode leaves a path from the pin to every register that
 # case analysis cannot cut, so the pin keeps a bound of one core period, not a budget.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# Core clock, south: scan access
+# Core clock, south: scan access, at 40% of the core period
+set scan_budget [expr {0.4 * $core_period}]
 set scan_inputs [get_ports {scan_en scan_in* test_mode}]
-set_input_delay {*}$core_edge -max 400 $scan_inputs
+set_input_delay {*}$core_edge -max $scan_budget $scan_inputs
 set_input_delay {*}$core_edge -min 0 $scan_inputs
-set_output_delay {*}$core_edge -max 400 [get_ports scan_out*]
+set_output_delay {*}$core_edge -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
 
 # Fabric clock, south: AHB-Lite and its reset
@@ -95,7 +104,42 @@ set_output_delay {*}$fabric_edge -min 0 $bus_outputs
 # one clock feeding registers of the other are bounded by one core period, not timed.
 set fabric_registers [all_registers -clock hclk]
 set core_registers [all_registers -clock clk]
-set_max_delay -ignore_clock_latency 1000 -from $fabric_registers -to $core_registers
+set_max_delay -ignore_clock_latency $core_period -from $fabric_registers -to $core_registers
 set_false_path -hold -from $fabric_registers -to $core_registers
-set_max_delay -ignore_clock_latency 1000 -from $core_registers -to $fabric_registers
+set_max_delay -ignore_clock_latency $core_period -from $core_registers -to $fabric_registers
 set_false_path -hold -from $core_registers -to $fabric_registers
+
+# Paths between the clocks that the bounds above leave out: the registers of one clock
+# into the enables of the other clock's gates, and the scan inputs, which count from clk,
+# into fabric flops. While the fabric period is a whole number of core periods, as at the
+# 1.0 GHz grade, the clocks' relation already times these paths against one core period.
+# At other core periods the clocks' edges come as close as a picosecond, so the paths are
+# bounded by one core period, as the crossings are. The request and response words reach
+# the gates' enables only under their qualifying level, and in functional mode the scan
+# inputs reach no flop, since scan_en holds every flop on its data input.
+if {fmod(2000.0, $core_period) != 0.0} {
+  set fabric_gates {}
+  set core_gates {}
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set gate_clocks [get_property [get_pins -of_objects $gate -filter "name == CLK"] clocks]
+    if {[lsearch -exact [lmap clock $gate_clocks {get_full_name $clock}] hclk] >= 0} {
+      lappend fabric_gates $gate
+    } else {
+      lappend core_gates $gate
+    }
+  }
+  set fabric_enables [get_pins -of_objects $fabric_gates -filter "name == ENA"]
+  set core_enables [get_pins -of_objects $core_gates -filter "name == ENA"]
+  set_max_delay -ignore_clock_latency $core_period -from $fabric_registers -to $core_enables
+  set_false_path -hold -from $fabric_registers -to $core_enables
+  set_max_delay -ignore_clock_latency $core_period -from $core_registers -to $fabric_enables
+  set_false_path -hold -from $core_registers -to $fabric_enables
+  set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_in*] -to $fabric_registers
+  # The layout flow times the scan enable, which also reaches the fabric flops and the
+  # test enables of the fabric gates; shift mode times those paths at 100 MHz
+  if {[info exists ::scan_enable_free] && $::scan_enable_free} {
+    set fabric_test_enables [get_pins -of_objects $fabric_gates -filter "name == SE"]
+    set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_en] \
+      -to [concat $fabric_registers $fabric_test_enables]
+  }
+}

@@ -1,5 +1,13 @@
 # Scan shift mode of rcmd, in ps and fF
 
+# Core clock period, which also bounds the crossings and the asynchronous reset. The
+# constraints of a speed grade set it before they read this file; read alone, the file
+# is the 1.0 GHz grade's.
+if {![info exists ::rcmd_core_period]} {
+  set ::rcmd_core_period 1000
+}
+set core_period $::rcmd_core_period
+
 # Core clock
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
@@ -62,10 +70,10 @@ set_output_delay {*}$fabric_edge -min 0 $bus_outputs
 # Crossings between the clocks
 # The two clock trees are not balanced against each other, and the chains pass from
 # fabric flops to core flops through a lockup latch, so registers of one clock feeding
-# registers of the other are bounded by one core period, as in functional mode.
+# registers of the other are bounded by one functional core period, as in functional mode.
 set fabric_registers [all_registers -clock hclk]
 set core_registers [all_registers -clock clk]
-set_max_delay -ignore_clock_latency 1000 -from $fabric_registers -to $core_registers
+set_max_delay -ignore_clock_latency $core_period -from $fabric_registers -to $core_registers
 set_false_path -hold -from $fabric_registers -to $core_registers
-set_max_delay -ignore_clock_latency 1000 -from $core_registers -to $fabric_registers
+set_max_delay -ignore_clock_latency $core_period -from $core_registers -to $fabric_registers
 set_false_path -hold -from $core_registers -to $fabric_registers

@@ -26,7 +26,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* $(filter-out HB%,$(KIT_XP_CELLS)) 
 export HOLD_SLACK_MARGIN = 15
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route.tcl
-export RCMD_SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/rcmd_shift.sdc
+export RCMD_SHIFT_SDC_FILE ?= $(PROJECT_DIR)/constraints/rcmd_shift.sdc
 
 # Detailed route, antenna repair and fill cells run as the flow has them.
 

@@ -33,19 +33,14 @@ if {$view_kind eq "constraints"} {
 }
 
 # The model would count the neighbours' driving cell into every arc of its ports, so
-# the constraints are read without it
-set stream [open $::env(RCMD_SDC_FILE)]
-set constraints [read $stream]
-close $stream
-set undriven [file join $::env(OBJECTS_DIR) rcmd_views.sdc]
-set stream [open $undriven w]
-foreach line [split $constraints \n] {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
-    puts $stream $line
-  }
+# the constraints, and any file that they read, are run with set_driving_cell ignored
+rename set_driving_cell rcmd_set_driving_cell
+proc set_driving_cell {args} {
+  puts "Views: set_driving_cell $args left out of the timing model"
 }
-close $stream
-source $undriven
+source $::env(RCMD_SDC_FILE)
+rename set_driving_cell {}
+rename rcmd_set_driving_cell set_driving_cell
 
 set library [dict get {slow rcmd_ss fast rcmd_ff} $view_corner]
 write_timing_model -library_name $library -cell_name rcmd $view_dir/$library.lib

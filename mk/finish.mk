@@ -5,6 +5,7 @@ FINISH_FLOW = $(PNR_CMD) --no-print-directory \
 	WORK_HOME=$(abspath $(PNR_DIR)) \
 	SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) \
 	SDC_FILE=$(abspath $(PNR_SDC)) \
+	RCMD_SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC)) \
 	NUM_CORES=$(PNR_THREADS) \
 	PNR_CTS_ARGS="$(PNR_CTS_ARGS)"
 
@@ -13,7 +14,8 @@ VIEW_NAMES = rcmd.gds rcmd.lef rcmd_ss.lib rcmd_ff.lib rcmd.v rcmd.spef rcmd_fun
 VIEWS = $(addprefix $(FINAL_DIR)/,$(VIEW_NAMES))
 VIEW_SESSION = $(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_DIR=$(abspath $(FINAL_DIR))
 
-.PHONY: cts global-route route final views clock-report cell-mix loop-report-final scan-hops
+.PHONY: cts global-route route final views clock-report cell-mix loop-report-final scan-hops \
+	slack-classes slack-classes-place
 
 # The flow restarts a stage when its database is gone. A changed hook removes the
 # database of its own stage; a changed setting removes the clock tree's, since the
@@ -22,7 +24,7 @@ $(BUILD)/stamps/cts.sha: FORCE
 	@scripts/content_stamp.sh $@ flow/cts.tcl flow/scan_order.tcl flow/finish.mk tools/tools.mk
 
 $(BUILD)/stamps/route.sha: FORCE
-	@scripts/content_stamp.sh $@ flow/route.tcl constraints/rcmd_shift.sdc
+	@scripts/content_stamp.sh $@ flow/route.tcl $(SHIFT_SDC_FILES)
 
 $(BUILD)/stamps/final.sha: FORCE
 	@scripts/content_stamp.sh $@ flow/final.tcl
@@ -118,7 +120,7 @@ scan-hops: cts
 # them, and against the sign-off run named here. VIEWS_BUDGETS changes budgets by group
 # ("row_qp 700"), and VIEWS_MOVE_PIN checks a copy of the abstract with that pin moved
 # to the opposite edge.
-VIEWS_SIGNOFF_RUN ?= $(BUILD)/signoff/rcmd
+VIEWS_SIGNOFF_RUN ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
 VIEWS_BUDGETS ?=
 VIEWS_MOVE_PIN ?=
 VIEW_CHECK_DIR = $(BUILD)/check_views
@@ -140,5 +142,23 @@ check-views: views
 	fi
 	set -o pipefail; VIEW_DIR=$(abspath $(FINAL_DIR)) VIEW_CHECK_DIR=$(abspath $(VIEW_CHECK_DIR)) \
 	  VIEW_LEF=$(abspath $(VIEW_CHECK_LEF)) VIEW_FACTS=$(abspath $(VIEW_CHECK_DIR))/facts.tsv \
-	  VIEW_RTL=rtl/rcmd.sv VIEW_KIT_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_NAMES="$(VIEW_NAMES)" \
+	  VIEW_RTL=rtl/rcmd.sv VIEW_CORE_PERIOD=$(CORE_PERIOD_PS) VIEW_KIT_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_NAMES="$(VIEW_NAMES)" \
 	  VIEW_BUDGETS="$(VIEWS_BUDGETS)" $(PNR_TCL) scripts/check_views.tcl 2>&1 | tee $(VIEW_CHECK_DIR)/check_views.log
+
+# Setup slack at the slow corner and hold slack at the fast one, by class of path, under
+# the functional constraints as sign-off reads them: on the global route's database with
+# its routes' parasitics, or on the placed one with ideal clocks
+define slack_classes
+	for check in setup hold; do \
+	  corner=$$(if [ $$check = setup ]; then echo slow; else echo fast; fi); \
+	  $(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/scripts/slack_classes.tcl \
+	    RUN_LOG_NAME_STEM=slack_classes_$(basename $(1))_$$check CORNERS=$$corner CLASS_CHECK=$$check \
+	    CLASS_DB=$(abspath $(PNR_RESULTS))/$(1) CLASS_IDEAL=$(2) CLASS_GRT=$(3) || exit 1; \
+	done
+endef
+
+slack-classes: global-route
+	$(call slack_classes,5_1_grt.odb,0,1)
+
+slack-classes-place: place
+	$(call slack_classes,3_place.odb,1,0)

@@ -6,6 +6,14 @@ set facts_file $::env(VIEW_FACTS)
 set rtl_file $::env(VIEW_RTL)
 set kit_dir $::env(VIEW_KIT_DIR)
 set tolerance 5.0
+# Core period of the grade in ps: the period of clk, the bound of rst_n and the base of the
+# scan budgets
+set core_period $::env(VIEW_CORE_PERIOD)
+if {![string is double -strict $core_period] || $core_period <= 0} {
+  puts "FAIL VIEW_CORE_PERIOD is not a period in ps: $core_period"
+  exit 1
+}
+set scan_budget [expr {0.4 * $core_period}]
 set half_spreads {}
 set failures {}
 
@@ -14,9 +22,10 @@ proc failure {text} {
   puts "FAIL $text"
 }
 
-# Port groups of the specification: edge, clock, budget in ps and ports. The test
-# controls are held at 0 in functional mode, and rst_n is bounded by one core period.
-set port_groups {
+# Port groups of the specification: edge, clock, budget in ps and ports. The scan ports
+# have 40% of the core period, the test controls are held at 0 in functional mode, and
+# rst_n is bounded by one core period.
+set port_groups [subst -nocommands {
   coefficients  west  clk  450   {coef_valid coef_data coef_last}
   descriptors   west  clk  450   {blk_cand blk_size blk_mode blk_hdr_bits blk_satd blk_channel blk_row blk_row_end}
   coef_ready    west  clk  400   {coef_ready}
@@ -26,12 +35,12 @@ set port_groups {
   row_qp        east  clk  400   {rq_valid rq_qp rq_channel rq_row}
   bus_inputs    south hclk 1000  {hsel haddr htrans hwrite hsize hburst hprot hwdata hready hresetn}
   bus_outputs   south hclk 1000  {hrdata hreadyout hresp}
-  scan_inputs   south clk  400   {scan_in}
-  scan_outputs  south clk  400   {scan_out}
+  scan_inputs   south clk  $scan_budget {scan_in}
+  scan_outputs  south clk  $scan_budget {scan_out}
   test_controls south clk  held  {scan_en test_mode}
   core_reset    south clk  bound {rst_n}
   clocks        south -    -     {clk hclk}
-}
+}]
 set group_names {}
 foreach {group edge clock budget ports} $port_groups {
   lappend group_names $group
@@ -86,7 +95,7 @@ foreach name $::env(VIEW_NAMES) {
     failure "$name is missing or empty in $view_dir"
   }
 }
-foreach {mode clock_periods case_value} {func {clk 1000 hclk 2000} 0 shift {clk 10000 hclk 10000} 1} {
+foreach {mode clock_periods case_value} [list func [list clk $core_period hclk 2000] 0 shift {clk 10000 hclk 10000} 1] {
   set file [file join $view_dir rcmd_$mode.sdc]
   if {![file exists $file]} {
     continue
@@ -472,9 +481,9 @@ read_verilog $top_file
 link_design rcmd_views_top
 
 # Clocks of the block, and the neighbours' registers on the same taps
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name hclk -period 2000 [get_ports hclk]
-create_clock -name clk_neighbours -period 1000
+create_clock -name clk_neighbours -period $core_period
 create_clock -name hclk_neighbours -period 2000
 foreach {clock setup} {clk 30 clk_neighbours 30 hclk 60 hclk_neighbours 60} {
   set_clock_uncertainty -setup $setup [get_clocks $clock]
@@ -523,7 +532,7 @@ foreach group $group_names {
 }
 
 # rst_n asserts asynchronously and is bounded as in the block's functional constraints
-set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # The model folds the block's clock insertion into its arcs. Port budgets count from
