@@ -27,9 +27,11 @@ export GDS_ALLOW_EMPTY = fake.*
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # Floorplan
-# The outline script turns the starting utilization into DIE_AREA and CORE_AREA.
-export CORE_UTILIZATION = 54
-export CORE_MARGIN = 2.16
+# The outline was frozen from the first synthesis count at 54% starting utilization, 1.4
+# wide to 1 high: core of 3,399 sites by 481 rows inside a margin of 2.16 um. Every speed
+# grade shares it. The outline script reports the utilization that it starts at.
+export DIE_AREA = 0 0 187.866 134.190
+export CORE_AREA = 2.160 2.160 185.706 132.030
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_insert.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl

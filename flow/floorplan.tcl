@@ -9,7 +9,7 @@ proc microns {value} {
 
 if {[llength [$block getRows]] == 0} {
 
-  # Cell area, with every flop counted at the size of its scan twin
+  # Cell area, with every flop counted at the size of its scan twin, over the frozen core
   set cell_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
@@ -25,36 +25,13 @@ if {[llength [$block getRows]] == 0} {
     }
     set cell_area [expr {$cell_area + $area}]
   }
-
-  # Die 1.4 wide to 1 high, core inside a fixed margin
-  set aspect 1.4
-  set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-  set margin $::env(CORE_MARGIN)
-  set core_area [expr {($cell_area + $macro_area) / $utilization}]
-  set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-  set c [expr {4.0 * $margin * $margin - $core_area}]
-  set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-
-  # Core on whole sites and rows
-  foreach lib [$db getLibs] {
-    set site [$lib findSite $::env(PLACE_SITE)]
-    if {$site ne "NULL"} {
-      break
-    }
-  }
-  set site_width [microns [$site getWidth]]
-  set row_height [microns [$site getHeight]]
-  set core_width [expr {ceil(($aspect * $die_height - 2.0 * $margin) / $site_width) * $site_width}]
-  set core_height [expr {ceil(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
-  set die_width [expr {$core_width + 2.0 * $margin}]
-  set die_height [expr {$core_height + 2.0 * $margin}]
-
-  set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-  set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
-    [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-  unset ::env(CORE_UTILIZATION)
-  puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+  lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+  lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+  set core_width [expr {$core_x1 - $core_x0}]
+  set core_height [expr {$core_y1 - $core_y0}]
+  puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, starting utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
   return
 }
 

@@ -12,7 +12,9 @@ set max_slvt_pct 35.0
 if {[info exists ::env(MIX_MAX_SLVT_PCT)]} {
   set max_slvt_pct $::env(MIX_MAX_SLVT_PCT)
 }
-set target_utilization 54.0
+# Starting utilization: a target for the grade whose synthesis froze the outline, none
+# for a grade that takes the outline as it is
+set target_utilization $::env(START_UTILIZATION)
 set utilization_tolerance 1.0
 set failures {}
 
@@ -64,8 +66,15 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set utilization [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
-puts [format "Utilization %.1f%% in %s (target %.1f%% at the floorplan)" $utilization [file tail $database] $target_utilization]
-if {$stage eq "floorplan" && abs($utilization - $target_utilization) > $utilization_tolerance} {
+if {$target_utilization eq ""} {
+  puts [format "Utilization %.1f%% in %s (no target at this grade)" $utilization [file tail $database]]
+} elseif {![string is double -strict $target_utilization]} {
+  failure "START_UTILIZATION is no percentage: $target_utilization"
+} else {
+  puts [format "Utilization %.1f%% in %s (target %.1f%% at the floorplan)" $utilization [file tail $database] $target_utilization]
+}
+if {$stage eq "floorplan" && [string is double -strict $target_utilization]
+    && abs($utilization - $target_utilization) > $utilization_tolerance} {
   failure [format "starting utilization %.1f%%, not %.1f%%" $utilization $target_utilization]
 }
 

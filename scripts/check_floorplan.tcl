@@ -9,8 +9,12 @@ if {[info exists ::env(CHECK_DB)]} {
 }
 read_db $database
 
-# Targets of the specification
-set target_utilization 54.0
+# Targets of the specification. The starting utilization is held for the grade whose
+# synthesis count froze the outline; the make include of the grades names it, and gives
+# no target to a grade that takes the outline as it is.
+set target_die {187.87 134.19}
+set die_tolerance 0.005
+set target_utilization $::env(START_UTILIZATION)
 set utilization_tolerance 1.0
 set target_aspect 1.4
 set aspect_tolerance 0.02
@@ -51,11 +55,14 @@ if {[info exists ::env(MAX_CLK_ROUTING_LAYER)]
     && [routing_level $::env(MAX_CLK_ROUTING_LAYER)] > [routing_level $top_signal_layer]} {
   violation "MAX_CLK_ROUTING_LAYER is $::env(MAX_CLK_ROUTING_LAYER), above $top_signal_layer"
 }
-if {abs($::env(CORE_UTILIZATION) - $target_utilization) > 0.01} {
-  violation "CORE_UTILIZATION is $::env(CORE_UTILIZATION), not $target_utilization"
-}
 
 # Outline
+foreach size [list [microns [$die dx]] [microns [$die dy]]] target $target_die {
+  if {abs($size - $target) > $die_tolerance} {
+    violation [format "die is %.3f x %.3f um, not %.2f x %.2f" [microns [$die dx]] [microns [$die dy]] {*}$target_die]
+    break
+  }
+}
 set aspect [expr {double([$die dx]) / [$die dy]}]
 if {abs($aspect - $target_aspect) > $aspect_tolerance} {
   violation [format "die is %.2f to 1, not %.1f" $aspect $target_aspect]
@@ -77,7 +84,11 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ([microns [$core dx]] * [microns [$core dy]])}]
 puts [format "Utilization %.1f%%, die %.2f x %.2f um" $utilization [microns [$die dx]] [microns [$die dy]]]
-if {$stage eq "floorplan" && abs($utilization - $target_utilization) > $utilization_tolerance} {
+if {$target_utilization eq ""} {
+  puts "Starting utilization: reported, with no target at this grade"
+} elseif {![string is double -strict $target_utilization]} {
+  violation "START_UTILIZATION is no percentage: $target_utilization"
+} elseif {$stage eq "floorplan" && abs($utilization - $target_utilization) > $utilization_tolerance} {
   violation [format "starting utilization %.1f%%, target %.0f%%" $utilization $target_utilization]
 }
 
