@@ -189,6 +189,7 @@ module rcmd_tb;
   bit ready_check;
   bit ready_window;
   longint ready_window_start;
+  longint ready_restart_cycle;
   longint longest_pause;
   bit outputs_checked;
   bit case_mode;
@@ -249,6 +250,7 @@ module rcmd_tb;
             longest_pause = cycle - ready_window_start;
           end
           ready_window = 0;
+          ready_restart_cycle = cycle;
         end
       end else if (!ready_window) begin
         report::fail("coef_ready is low outside the row-end window, while enabled");
@@ -353,6 +355,7 @@ module rcmd_tb;
   decision_t case_decisions [$];
   row_qp_t case_row_qps [$];
   longint worst_latency;
+  longint best_latency;
   int decisions_seen;
   int row_qps_seen;
   bit alternative_seen;
@@ -420,6 +423,9 @@ module rcmd_tb;
       latency = cycle - row_end_cycles.pop_front();
       if (latency > worst_latency) begin
         worst_latency = latency;
+      end
+      if (best_latency == 0 || latency < best_latency) begin
+        best_latency = latency;
       end
       report::count();
       if (latency > 176) begin
@@ -1064,9 +1070,15 @@ module rcmd_tb;
       report::fail($sformatf("workload took %0d beats and searched %0d rows", beats_taken,
                      model.rows_searched));
     end
-    per_cycle = 8.0 * beats_taken / (last_beat_cycle - first_beat_cycle + 1);
+    // Each row is counted with the pause after it, up to the cycle that intake could take
+    // the next row's first beat, so the rate is that of a steady stream of rows
+    if (ready_restart_cycle <= last_beat_cycle) begin
+      report::fail("intake did not restart after the last row");
+    end
+    per_cycle = 8.0 * beats_taken / (ready_restart_cycle - first_beat_cycle);
     $display("FIGURE coef_per_cycle %0.4f", per_cycle);
-    $display("row pause, longest: %0d cycles", longest_pause);
+    $display("row pause, longest: %0d cycles; %0d cycles from the first beat to the restart after the last row",
+             longest_pause, ready_restart_cycle - first_beat_cycle);
     if (per_cycle < 7.9) begin
       report::fail($sformatf("throughput %0.4f coefficients a cycle, below 7.9", per_cycle));
     end
@@ -2393,6 +2405,7 @@ module rcmd_tb;
     ready_check = 0;
     ready_window = 0;
     ready_window_start = 0;
+    ready_restart_cycle = 0;
     longest_pause = 0;
     outputs_checked = 0;
     case_mode = 0;
@@ -2411,6 +2424,7 @@ module rcmd_tb;
     record_taken = 0;
     record_advance = 0;
     worst_latency = 0;
+    best_latency = 0;
     decisions_seen = 0;
     row_qps_seen = 0;
     alternative_seen = 0;
@@ -2441,6 +2455,7 @@ module rcmd_tb;
     endcase
     if (row_qps_seen > 0) begin
       $display("FIGURE rowqp_latency_cycles %0d", worst_latency);
+      $display("row QP latency %0d to %0d cycles over %0d row QPs", best_latency, worst_latency, row_qps_seen);
     end
     $display("%0d checks, %0d failed, %0d decisions and %0d row QPs compared", report::checks, report::errors,
              decisions_seen, row_qps_seen);
