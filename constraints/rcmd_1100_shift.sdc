@@ -2,3 +2,4 @@
 # then the constraints that every grade shares
 set ::rcmd_core_period 909
 source [file join [file dirname [info script]] rcmd_shift.sdc]
+unset ::rcmd_core_period

@@ -14,7 +14,8 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # Fabric clock
-create_clock -name hclk -period 2000 [get_ports hclk]
+set fabric_period 2000
+create_clock -name hclk -period $fabric_period [get_ports hclk]
 set_clock_uncertainty -setup 60 [get_clocks hclk]
 set_clock_uncertainty -hold 10 [get_clocks hclk]
 
@@ -109,36 +110,46 @@ set_false_path -hold -from $fabric_registers -to $core_registers
 set_max_delay -ignore_clock_latency $core_period -from $core_registers -to $fabric_registers
 set_false_path -hold -from $core_registers -to $fabric_registers
 
-# Paths between the clocks that the bounds above leave out: the registers of one clock
-# into the enables of the other clock's gates, and the scan inputs, which count from clk,
-# into fabric flops. While the fabric period is a whole number of core periods, as at the
-# 1.0 GHz grade, the clocks' relation already times these paths against one core period.
+# Paths between the clocks that the bounds above leave out: two clock gates whose enables
+# take words of the other clock, and the scan inputs, which count from clk, into the fabric
+# flops that start three chains. While the fabric period is a whole number of core periods,
+# as at the 1.0 GHz grade, the clocks' relation times these paths against one core period.
 # At other core periods the clocks' edges come as close as a picosecond, so the paths are
-# bounded by one core period, as the crossings are. The request and response words reach
-# the gates' enables only under their qualifying level, and in functional mode the scan
-# inputs reach no flop, since scan_en holds every flop on its data input.
-if {fmod(2000.0, $core_period) != 0.0} {
-  set fabric_gates {}
-  set core_gates {}
+# bounded by one core period, as the crossings are. The gate of the table address in config
+# takes reg_addr only under the synchronized request, and the bridge's read-data gate takes
+# held_error only under the synchronized acknowledge. In functional mode the scan inputs
+# reach no flop, since scan_en holds every flop on its data input.
+if {fmod($fabric_period, $core_period) != 0.0} {
+  set table_address_enable {}
+  set read_data_enable {}
   foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-    set gate_clocks [get_property [get_pins -of_objects $gate -filter "name == CLK"] clocks]
-    if {[lsearch -exact [lmap clock $gate_clocks {get_full_name $clock}] hclk] >= 0} {
-      lappend fabric_gates $gate
-    } else {
-      lappend core_gates $gate
+    set gate_name [get_full_name $gate]
+    if {[string match *u_config?u_table_address_gate?* $gate_name]} {
+      lappend table_address_enable [get_pins -of_objects $gate -filter "name == ENA"]
+    } elseif {[string match *u_ahb_bridge?u_read_gate?* $gate_name]} {
+      lappend read_data_enable [get_pins -of_objects $gate -filter "name == ENA"]
     }
   }
-  set fabric_enables [get_pins -of_objects $fabric_gates -filter "name == ENA"]
-  set core_enables [get_pins -of_objects $core_gates -filter "name == ENA"]
-  set_max_delay -ignore_clock_latency $core_period -from $fabric_registers -to $core_enables
-  set_false_path -hold -from $fabric_registers -to $core_enables
-  set_max_delay -ignore_clock_latency $core_period -from $core_registers -to $fabric_enables
-  set_false_path -hold -from $core_registers -to $fabric_enables
+  if {[llength $table_address_enable] != 1 || [llength $read_data_enable] != 1} {
+    error "expected one table address gate and one read-data gate"
+  }
+  set_max_delay -ignore_clock_latency $core_period -from $fabric_registers -to $table_address_enable
+  set_false_path -hold -from $fabric_registers -to $table_address_enable
+  set_max_delay -ignore_clock_latency $core_period -from $core_registers -to $read_data_enable
+  set_false_path -hold -from $core_registers -to $read_data_enable
   set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_in*] -to $fabric_registers
-  # The layout flow times the scan enable, which also reaches the fabric flops and the
-  # test enables of the fabric gates; shift mode times those paths at 100 MHz
+
+  # No sign-off mode times scan_en, which functional mode holds at 0 and shift mode at 1.
+  # The layout flow times it for its buffer tree and the shift paths' hold repair, and
+  # there it also reaches the fabric flops and the test enables of the fabric gates.
   if {[info exists ::scan_enable_free] && $::scan_enable_free} {
-    set fabric_test_enables [get_pins -of_objects $fabric_gates -filter "name == SE"]
+    set fabric_test_enables {}
+    foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+      set gate_clocks [get_property [get_pins -of_objects $gate -filter "name == CLK"] clocks]
+      if {[lsearch -exact [lmap clock $gate_clocks {get_full_name $clock}] hclk] >= 0} {
+        lappend fabric_test_enables [get_pins -of_objects $gate -filter "name == SE"]
+      }
+    }
     set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_en] \
       -to [concat $fabric_registers $fabric_test_enables]
   }

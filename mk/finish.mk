@@ -15,7 +15,7 @@ VIEWS = $(addprefix $(FINAL_DIR)/,$(VIEW_NAMES))
 VIEW_SESSION = $(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_DIR=$(abspath $(FINAL_DIR))
 
 .PHONY: cts global-route route final views clock-report cell-mix loop-report-final scan-hops \
-	slack-classes slack-classes-place
+	slack-classes slack-classes-place slack-classes-final
 
 # The flow restarts a stage when its database is gone. A changed hook removes the
 # database of its own stage; a changed setting removes the clock tree's, since the
@@ -147,18 +147,22 @@ check-views: views
 
 # Setup slack at the slow corner and hold slack at the fast one, by class of path, under
 # the functional constraints as sign-off reads them: on the global route's database with
-# its routes' parasitics, or on the placed one with ideal clocks
+# its routes' parasitics, on the placed one with ideal clocks, or on the final one with
+# its extracted parasitics
 define slack_classes
 	for check in setup hold; do \
 	  corner=$$(if [ $$check = setup ]; then echo slow; else echo fast; fi); \
 	  $(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/scripts/slack_classes.tcl \
 	    RUN_LOG_NAME_STEM=slack_classes_$(basename $(1))_$$check CORNERS=$$corner CLASS_CHECK=$$check \
-	    CLASS_DB=$(abspath $(PNR_RESULTS))/$(1) CLASS_IDEAL=$(2) CLASS_GRT=$(3) || exit 1; \
+	    CLASS_DB=$(abspath $(PNR_RESULTS))/$(1) CLASS_IDEAL=$(2) $(3) || exit 1; \
 	done
 endef
 
 slack-classes: global-route
-	$(call slack_classes,5_1_grt.odb,0,1)
+	$(call slack_classes,5_1_grt.odb,0,CLASS_GRT=1)
 
 slack-classes-place: place
-	$(call slack_classes,3_place.odb,1,0)
+	$(call slack_classes,3_place.odb,1,)
+
+slack-classes-final: final
+	$(call slack_classes,6_final.odb,0,CLASS_SPEF=$(abspath $(PNR_RESULTS))/6_final.spef)

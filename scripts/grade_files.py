@@ -71,8 +71,9 @@ def signoff_text(grade, spec):
     for mode in ("func", "shift"):
         text = substitute(text, f'"constraints/rcmd_{mode}.sdc"',
                           f'"constraints/rcmd_{grade}_{mode}.sdc"')
-    fabric = f"+hclk_period_ns={spec['fabric_ns']:.1f}"
-    text = substitute(text, 'workload = "test=workload"', f'workload = "test=workload {fabric}"')
+    # The workload run by its name: the plusargs joined by commas, without their plus signs
+    text = substitute(text, 'workload = "test=workload"',
+                      f'workload = "test=workload,hclk_period_ns={spec["fabric_ns"]:.1f}"')
     if re.search(r'"build/(?!grade_)', text):
         raise SystemExit(f"{BASE_SIGNOFF}: a path into the 1.0 GHz grade's build folder is left")
     return text

@@ -32,7 +32,7 @@ stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL drives scan_out low"
 
 [power]
-workload = "test=workload +hclk_period_ns=2.0"
+workload = "test=workload,hclk_period_ns=2.0"
 
 # Structure
 [[allow]]
