@@ -535,6 +535,12 @@ foreach group $group_names {
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# Scan inputs into the fabric flops that start some chains are bounded by one core period
+# when the core period does not divide the fabric period, as in the block's constraints
+if {fmod(2000.0, $core_period) != 0.0} {
+  set_max_delay -ignore_clock_latency $core_period -from [group_ports scan_inputs] -to [get_clocks hclk]
+}
+
 # The model folds the block's clock insertion into its arcs. Port budgets count from
 # the mean arrival at the block's registers, which the neighbours on the same taps
 # share, so the neighbours' clocks take as source latency the midpoint of the earliest
