@@ -169,3 +169,176 @@ Second review
      - a one-entry input register with registered ``la_ready``; forwarding only when the
        entry is free and the row matches.
      - ``+test=lookahead``; slow-corner timing of ``la_ready``
+
+Review of the 1.1 GHz grade plan
+--------------------------------
+
+The plan for a 1.1 GHz grade (909 ps core period, the same outline, pins and function,
+every other target unchanged) and its locked limits were read against the requirements,
+the plan and the released project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 27 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The bench set ``hclk`` to twice the core period, 1.818 ns at 909 ps, so sign-off's
+       bench and power checks would find no run at the 2.0 ns of the design description.
+     - serious
+     - ``+hclk_period_ns``, 2.0 ns by default; the grade's design description passes it to
+       every run.
+     - every bench run at both grades; sign-off ``bench`` and ``power`` of the grade
+   * - G2
+     - The crossing and ``rst_n`` bounds were a literal 1000 ps in both modes' constraints
+       and in the views check.
+     - serious
+     - every bound takes the grade's core period; the 1.0 GHz grade keeps 1000 ps.
+     - sign-off ``sdc`` of both grades (``make early``, ``make early GRADE=1100``); the
+       1.0 GHz grade's ``record``
+   * - G3
+     - The size check allows 1.5 times the ``cells`` setting, so the grade's 104,000 is a
+       bar of 156,000.
+     - serious
+     - the limits' comment says how the setting is read; the value stays twice the
+       planned 52,000.
+     - sign-off ``size``
+   * - G4
+     - One RTL and one flow serve both grades, so a fix for 1.1 GHz re-implements the
+       released 1.0 GHz layout; a pending row under ``rcmd*`` would apply to the 1.0 GHz
+       run; a clean checkout of release 1.0 fails today's lock check.
+     - serious
+     - the re-signed 1.0 GHz grade is part of release 1.1, with its own views; pending
+       rows of the grade name ``rcmd_1100``; the README says what release 1.0 was signed
+       off against.
+     - clean-checkout sign-off of both grades on one commit
+   * - G5
+     - The plan counted 56 cycles of room in the row search; intake waits for the drain,
+       which ends near cycle 149, so the room is about 28 cycles.
+     - serious
+     - room stated as about 28 cycles; loop and row-search changes reviewed before any
+       RTL work.
+     - ``+test=workload`` (throughput and latency); ``+test=forwarding``
+
+Review of the 1.1 GHz grade's plan of fixes
+-------------------------------------------
+
+The plan of fixes (specification, 1.1 GHz speed grade) was worked through with only the
+requirements, the specification and the proposal, case by case: the restructured bypass
+at distances 1 to 5 with bubbles, drains, sweeps and resets, the row end's cycle counts,
+timing across corners, and the constraints. The restructured bypass gave the same sum as
+today's in every case worked. The fixes below are in the specification now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 27 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G6
+     - The restructured lane removed the bypass output that the drain takes. A drain that
+       took ``rd_q`` one cycle behind an update of the same bin would sum the old value and
+       clear the bin, losing the update.
+     - minor
+     - the drain takes ``select_sum ? sum_q : base_q`` through its own choice; the compares
+       count drain and sweep operations; area given with ``write_q2`` removed.
+     - ``+test=forwarding`` (one bin at distances 1 to 5) and ``+test=workload`` after the
+       change
+   * - G7
+     - A loop report that finds loop paths by today's register names would list fewer
+       paths after the change and still pass; ``base_q`` to ``sum_q`` is as deep as the loop.
+     - minor
+     - the loop report lists every path into ``sum_q`` from ``sum_q``, ``base_q`` and the
+       copies of the selects and clears, and fails on a lane with none.
+     - ``make loop-report-final`` at both grades after the change
+   * - G8
+     - 7.9968 coefficients a cycle did not follow from a 149-cycle pause on 184,320-beat
+       rows; the workload counted two rows and one pause.
+     - minor
+     - the workload run counts each row with the pause after it and reports 7.9936; the
+       specification gives 7.9935 for the steady state.
+     - ``+test=workload`` (``FIGURE coef_per_cycle``)
+   * - G9
+     - The time to the QP depends on the row QP, because the side read is the smaller of
+       two ranges; 120 is the worst case only at ``P = 32``.
+     - serious
+     - the specification states the dependence and that 120 is measured at ``P = 32``; the
+       bench reports the spread, 56 to 120 cycles over 572 row QPs.
+     - every bench run (``row QP latency`` line, ``FIGURE rowqp_latency_cycles``)
+   * - G10
+     - "Each cycle beyond the room costs throughput" assumed that intake waits for the QP,
+       which the specification did not say.
+     - minor
+     - the specification states that intake restarts only once the drain has ended and
+       the QP has left.
+     - ``+test=workload`` (assertion on ``coef_ready``)
+   * - G11
+     - A mode-decision stage would delay the drain and move the lookahead lookup from 16 to
+       17 cycles after the last beat, changing the interface at both grades.
+     - minor
+     - the drain and the lookup wait only for the lanes and ``block_count``; the row's
+       header bits join at the estimate.
+     - ``+test=lookahead`` (records 15 and 16 cycles after the last beat) at both grades
+   * - G12
+     - One layout at 909 ps was thin support for "no RTL change": the loops' margin comes
+       from repair, the estimate unit keeps 25 to 30 ps, two timings differ by 4.5 ps, and
+       the first layout predated the new bounds.
+     - serious
+     - the read quotes the layout made with the new bounds and the lower of the two
+       timings; a decision rule for the closure; a settings file that only the grade reads
+       as the first remedy.
+     - a clean-checkout layout and sign-off slack run of the grade (run record *1.1 GHz
+       grade, first read*), and both grades at the closure
+   * - G13
+     - The SRAMs' derate scales their delays but not their setup and hold checks, and
+       figures through their typical-only views were not marked as estimates.
+     - minor
+     - the figures are marked; a check derate is an open item for release 1.1, since it
+       changes the 1.0 GHz grade's repair.
+     - sign-off ``slack`` at FF at both grades with the check derate, at the closure
+   * - G14
+     - The cycle budget and the IR figure were not derived for 909 ps.
+     - minor
+     - a 909 ps column in the timing budget (about 615 ps for logic); the grade's power and
+       IR from its layout.
+     - sign-off ``power`` and ``ir`` of the grade
+   * - G15
+     - The bound on gate enables covered every enable that the other clock reaches, so a
+       later unqualified crossing into a gate would be bounded without notice; the
+       crossing table did not list these crossings.
+     - minor
+     - the two gate enables are named, and the constraints stop if either is missing; the
+       crossing table lists both with their qualifying levels.
+     - sign-off ``exceptions``, ``crossings`` and ``slack`` of the grade
+   * - G16
+     - A comment said that shift mode times ``scan_en``; no sign-off mode does.
+     - minor
+     - the comment says so; the flow times it for its buffer tree only.
+     - reading of the constraints
+   * - G17
+     - A bridge flop at the end of a chain would drive ``scan_out`` against the 1 ps
+       relation, and nothing bounds that path.
+     - minor
+     - every chain ends on a core flop, as today; a chain that does not fails the grade's
+       setup slack on its ``scan_out``.
+     - sign-off ``slack`` of the grade; ``make slack-classes`` (ports)
+   * - G18
+     - The guard used a literal fabric period, the period variable outlived the grade's
+       constraints, and nothing showed the 1.0 GHz grade unchanged.
+     - minor
+     - one variable for the fabric period; the grade's constraints drop the core period
+       after use; the 1.0 GHz netlist, layout and views compared byte for byte.
+     - ``make synth`` and ``make views`` with no grade against the release build
+   * - G19
+     - The specification bounded ``rst_n`` at one core period in both modes; the shift
+       constraints time it as an input at 40% of the shift period.
+     - minor
+     - the specification says how each mode treats ``rst_n``.
+     - sign-off ``sdc`` of both grades

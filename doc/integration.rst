@@ -304,6 +304,17 @@ more than one row late reads as the record of a row up to a ring ahead, and wait
 entry to be used for that row. In four-channel mode the source also sends records in
 the order in which the rows will be searched (the interface, *Lookahead record*).
 
+Speed grades
+------------
+
+These notes are for the 1.0 GHz grade, whose views are those of release 1.0. The 1.1 GHz
+grade (909 ps) keeps the outline, pins and budgets, and is not handed off yet. At 909 ps
+the two clocks' edges come as close as 1 ps, so a top that times the grade's models
+bounds ``scan_in`` into ``hclk`` captures by one core period, as the block's own
+constraints do. Some chains start in ``hclk`` flops, and their scan inputs are otherwise
+timed against that picosecond. The views check does the same at the grade
+(specification, *1.1 GHz speed grade*).
+
 Estimates
 ---------
 

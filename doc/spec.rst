@@ -164,7 +164,14 @@ the bank clear at about 136. The design waits for the close token to pass the bl
 counts and the mode decision before it drains, and splits every product of the estimate
 unit into its own stage, so the bench's workload run measures 120 cycles to the QP and a
 pause of 149 cycles from the last beat until intake restarts. Both are inside the 176
-allowed.
+allowed. Intake restarts only once the drain has ended and the QP has left, so a row never
+starts on an old QP.
+
+The side read, and with it the time to the QP, depends on the row QP ``P``. At 8
+candidates the window is ``P - 4`` to ``P + 3``, so the smaller side is 28 bins in each
+size class at ``P = 32`` (the reset value of ``INIT_QP``) and fewer at any other QP. The
+bench's runs see 56 to 120 cycles over 572 row QPs, with 120 at ``P = 32``, which is the
+worst case.
 
 .. list-table:: Row end at 8 candidates (12), as planned
    :header-rows: 1
@@ -185,8 +192,10 @@ allowed.
      - 136
 
 An 8Kp60 CTU row is 7680 x 64 luma samples plus half as many chroma, with two candidate
-residuals per sample: 184,320 beats. Pausing 149 cycles a row gives 7.9968 coefficients a
-cycle in the workload run, against the 7.9 required.
+residuals per sample: 184,320 beats. Pausing 149 cycles a row gives 1,474,560 /
+184,469 = 7.9935 coefficients a cycle, against the 7.9 required. The workload run counts
+two rows, each with the pause after it up to the cycle that intake restarts, and reports
+7.9936.
 
 Bank sweep
 ^^^^^^^^^^
@@ -264,11 +273,18 @@ Clock domain crossings
    * - core ready (out of reset and swept)
      - ``clk`` to ``hclk``
      - ``sync_2ff``
+   * - table address gate enable in ``config``
+     - ``hclk`` to ``clk``
+     - takes ``reg_addr`` only under the synchronized request level
+   * - read-data gate enable in the bridge
+     - ``clk`` to ``hclk``
+     - takes ``held_error`` only under the synchronized acknowledge level
 
 Timing budget
 -------------
 
-Every stage is sized for about 700 ps of logic at the slow corner (SS, 0.63 V, 100 C):
+Every stage is sized for about 700 ps of logic at the slow corner (SS, 0.63 V, 100 C), and
+about 615 ps at the 1.1 GHz grade:
 
 .. list-table:: One cycle, in ps
    :header-rows: 1
@@ -276,27 +292,43 @@ Every stage is sized for about 700 ps of logic at the slow corner (SS, 0.63 V, 1
    * - item
      - RVT
      - LVT
+     - RVT at 909 ps
+     - LVT at 909 ps
    * - period
      - 1000
      - 1000
+     - 909
+     - 909
    * - setup uncertainty
      - 30
      - 30
-   * - OCV on data, 5% of about 700 ps
+     - 30
+     - 30
+   * - OCV on data, 5% of the logic
      - 35
      - 35
+     - 31
+     - 31
    * - OCV on the unshared clock path, 5% of about 280 ps each side
+     - 28
+     - 28
      - 28
      - 28
    * - skew between two branches, at most
      - 80
      - 80
+     - 80
+     - 80
    * - scan flop clock-to-Q and setup
+     - 125
+     - 90
      - 125
      - 90
    * - left for logic and wire
      - about 700
      - about 735
+     - about 615
+     - about 650
 
 The forwarding loop of ``hist_lane`` is the one path that can't be cut, so its flops and
 adder may use the faster thresholds. The share of SLVT cells stays at or below 35% of all
@@ -351,7 +383,9 @@ Floorplan
 The outline follows from the synthesized area. At 8 candidates the cells take about
 9,920 um2 once the flops are scan flops, and the nine SRAMs 2,949 um2. At 54% starting
 utilization that is a core of about 23,840 um2, which at 1.4:1 gives 183.55 x 129.87 um,
-inside a die of 187.87 x 134.19 um. This outline is frozen with the RTL.
+inside a die of 187.87 x 134.19 um. This outline is frozen with the RTL, and stands in
+the layout settings as the die and core areas, so every speed grade keeps it whatever
+its synthesis count.
 
 .. code-block:: text
 
@@ -474,3 +508,293 @@ corner (0.7 V) that is 21 mV. The M8 and M9 mesh carries the current from the bl
 pins on M9 down to the M5 and M6 straps and the rails; the SRAMs, which draw most of it,
 are joined from M5 over their M4 supply pins. The chip's grid drop comes on top of the
 block's, so the chip budget for the feed to the block must leave room for it.
+
+1.1 GHz speed grade
+-------------------
+
+The 1.1 GHz grade is the same block on a 909 ps core clock, for a chip whose transform
+and entropy stages run on a faster clock. Its outline, pins and function are the 1.0 GHz
+grade's, and so is every other figure of this specification: the port budgets in time
+(450 ps in on the west, 550 ps on the north, 400 ps out on the east and on the ready
+outputs, 1.0 ns on AHB-Lite), the uncertainty, corners and OCV, ``hclk`` at 500 MHz, scan
+at 100 MHz through the same 16 chains, the clock tree's limits, the 3% IR limit, the 35%
+SLVT share, M1 to M7, at least 7.9 coefficients a cycle and the next row's QP within
+176 cycles, and the eight forwarding loops unpipelined and without timing exceptions.
+What follows the clock:
+
+* in functional mode the crossings, in both directions, and ``rst_n`` are bounded at one
+  core period, 909 ps. In shift mode the crossings keep the same bound and ``rst_n`` is an
+  input at 40% of the 10 ns shift period, as at 1.0 GHz;
+* the scan ports' functional budgets are 40% of the core period, 363.6 ps;
+* each histogram SRAM is taken at 4.4 mW and the row SRAM at 3.3 mW, the 1.0 GHz figures
+  scaled with the clock;
+* each stage has about 615 ps for logic in RVT (Timing budget).
+
+Build
+^^^^^
+
+Both grades come from one RTL and one flow. ``make GRADE=1100`` builds the grade in
+``build/grade_1100`` with its own constraints, which set the core period, read the files
+that both grades share and then drop the period again, its own design description, which
+passes the fabric period (2.0 ns) to every bench run, and its own sign-off configuration.
+The grade's limits are the locked file of the specification. The design description and
+the sign-off configuration are written from the 1.0 GHz grade's by a script, and
+``make ci`` fails when they differ from what it writes. The floorplan, pins and outline
+are shared. With no grade, ``make`` builds the 1.0 GHz grade: its synthesized netlist and
+its layout, final DEF and views are byte-identical to the release build (run record
+*1.1 GHz grade, first read*).
+
+Constraints at 909 ps
+^^^^^^^^^^^^^^^^^^^^^
+
+At 1000 ps the fabric period is two core periods, so the clocks' edges meet every 2 ns,
+and a path between the clocks that no exception names is timed by their relation against
+one full core period. At 909 ps the edges drift past each other and come as close as
+1 ps (909 x 1,989 = 904 x 2,000 + 1). The first layout at 909 ps, made with the shared
+constraints alone, found three such paths:
+
+* words of one clock into the enable of a clock gate of the other: ``reg_addr``
+  (``hclk``) into the gate of the table address in ``config``, and ``held_error`` (``clk``)
+  into the bridge's read-data gate, -212 ps at placement. Both are qualified crossings
+  (Clock domain crossings);
+* scan inputs, timed against ``clk``, into the bridge flops that start some of the chains
+  (three in that layout, five in the next), -577 ps. In functional mode ``scan_en`` holds
+  every flop on its data input;
+* in the layout flow, which times ``scan_en`` for its buffer tree and the shift paths'
+  hold repair, ``scan_en`` into the fabric flops and the test enables of the fabric gates,
+  -868 ps after the tree. The flow's repair spent its effort there (TNS -92 ns at global
+  route). No sign-off mode times ``scan_en``: functional mode holds it at 0 and shift
+  mode at 1.
+
+The functional constraints now bound these paths by one core period, as the crossings
+are, whenever the core period does not divide the fabric period. The two gate enables are
+named, so a new path into another gate's enable from the other clock fails timing at
+909 ps instead of being bounded. Every chain must also end on a core flop, since a bridge
+flop driving ``scan_out`` would meet the same 1 ps relation; the chains today start in the
+bridge and end in the core. At 1.0 GHz the block of constraints does not apply, and the
+1.0 GHz grade's constraints evaluate as before. The views check bounds the scan inputs
+into ``hclk`` captures of the grade's models in the same way, and so must a top that
+times them.
+
+First read
+^^^^^^^^^^
+
+The released RTL was laid out again at 909 ps with the constraints above, through to the
+final database, and each stage's setup slack was read by class of path at the slow corner
+with OCV and uncertainty, under the functional constraints as sign-off reads them
+(``make slack-classes``, run record *1.1 GHz grade, first read*). Worst slack in ps, with
+the failing endpoints at placement in brackets. Figures on paths through the SRAMs rest on
+their typical-only views and are estimates.
+
+.. list-table:: Setup slack by class at 909 ps
+   :header-rows: 1
+   :widths: 22 20 18 18 22
+
+   * - class
+     - placement, ideal clocks
+     - global route
+     - final, extracted
+     - worst path at placement
+   * - forwarding loops
+     - +61.0
+     - +50.2
+     - +55.7
+     - ``select_read`` to ``sum_q[39]``
+   * - estimate unit
+     - -96.7 (113)
+     - +16.6
+     - +25.2
+     - ``cfg_est_b`` to ``step_product``
+   * - other row search
+     - -96.5 (46)
+     - +36.9
+     - +42.2
+     - ``record_ratio`` to the choice's ``product_low``
+   * - mode decision and config
+     - -56.1 (38)
+     - +44.5
+     - +52.0
+     - ``lambda2`` to ``cost_high3``
+   * - ports
+     - -11.3 (2)
+     - +54.9
+     - +60.6
+     - ``blk_row[0]`` to ``port_row_open``
+   * - clock gate enables
+     - -15.6 (1)
+     - +37.4
+     - +52.4
+     - ``blk_row[0]`` to the port row gate
+   * - SRAM reads / writes (estimates)
+     - +247 / +146
+     - +546 / +162
+     - +545 / +177
+     -
+   * - crossings
+     - +358
+     - +373
+     - +384
+     -
+
+Hold is met at every stage after the tree (+15.3 ps at global route and +13.0 ps on the
+final database at the fast corner). Sign-off's own timing of the final layout gives setup
++29.7 ps at SS (the estimate unit, ``cfg_est_a[8]`` to ``count_high_product[26]``) and
+hold +12.4 ps at FF, with every slew, capacitance and fanout limit met. The two timings
+of one database differ by 4.5 ps on the estimate unit, so the lower, +25.2 ps, is the
+figure that the plan holds to. The cost of the faster clock is in the repair: 10.8% SLVT
+cells against 7.0% at 1.0 GHz, and 71,013 placed cells against 70,232. The loops' +55.7 ps
+comes from that repair and not from the RTL: with the 1.0 GHz grade's cells they would
+miss by about 58 ps.
+
+Plan of the fixes
+^^^^^^^^^^^^^^^^^
+
+The read calls for the constraints above and for no change to the RTL. The classes that
+missed at placement are products and compares that placement sees with ideal clocks and
+before repair, and the repair after the tree closes them with the thresholds and drive
+strengths that the 1.0 GHz grade already uses. Keeping the RTL keeps the 1.0 GHz grade's
+layout as released. Each class, its cause, the change, and the slack that it is expected
+to give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 24 26
+
+   * - class
+     - cause, from the paths
+     - change
+     - expected slack
+   * - crossings, gate enables, scan inputs
+     - edges 1 ps apart at 909 ps, and no exception named the paths
+     - bounded by one core period (made)
+     - +384 ps at the crossings, +450 ps or more at the gate enables and scan inputs
+   * - forwarding loops
+     - ``select`` and ``sum_q`` through the four-way bypass, the 40-bit add and the clear
+     - none
+     - +55 ps
+   * - estimate unit
+     - 16 x 16 partial products of ``EST_A``, ``EST_B`` and the counts, one stage each
+     - none
+     - +25 ps
+   * - other row search
+     - ``R x est`` of the choice, the adder tree's last level, the sums above the window
+     - none
+     - +42 ps
+   * - mode decision
+     - ``LAMBDA x bits`` in one stage
+     - none
+     - +52 ps
+   * - ports and port gates
+     - ``blk_row`` compared with the open row ahead of ``coef_ready`` and its gate
+     - none
+     - +52 ps
+   * - hold
+     - SRAM inputs and scan hops at FF, repaired with a 15 ps margin
+     - none
+     - +12 ps
+   * - power and IR
+     - the SRAMs' power scaled with the clock
+     - none
+     - see below
+
+The grade's closure holds these figures to a rule. A class whose final slack, on the lower
+of the two timings, is under +20 ps (the loops) or under +10 ps (any other class) gets its
+change from the list below, or first a setting of the flow that only the grade reads. The
+flow has no such setting yet; the grade's own settings file would be the place for one,
+and the 1.0 GHz grade would not read it. Any change to the RTL lays out and signs off the
+1.0 GHz grade again, and release 1.1 then hands over its new views with a note of what
+moved at its ports.
+
+Two items stand open for both grades. The SRAMs' derate covers their delays but not their
+setup and hold checks, so the 50 ps hold of their inputs at FF carries no margin for the
+typical-only view. A check derate would change the 1.0 GHz grade's repair, so it waits for
+release 1.1. The SRAMs' power at 4.4 and 3.3 mW is also an assumption of the
+specification, so the power and IR figures of the grade are estimates.
+
+Forwarding loop, restructured
+"""""""""""""""""""""""""""""
+
+The loop is ``sum_q -> four-way AND-OR -> 40-bit and 24-bit add -> clear -> sum_q``, and
+``select_sum`` fans out to every bit of the word in front of the adder. The bypass can't
+be pipelined, because a lane may hit one bin on consecutive cycles. The change moves three
+of the four choices a stage earlier, so that only a two-way choice remains in the loop,
+and puts it behind the add:
+
+* a new register ``base_q``, loaded at the edge that loads ``rd_q`` (the end of stage 2),
+  takes, newest first, ``sum_q`` when the update two ahead has the same bin
+  (``addr2 == addr4`` with ``valid4``), else ``write_q1`` when the update three ahead has
+  it (``addr2 == addr5`` with ``valid5``), else the SRAM's ``read_data``. At that edge
+  ``sum_q`` and ``write_q1`` hold what ``write_q1`` and ``write_q2`` hold in stage 3, so
+  ``base_q`` equals what today's mux picks for distances 2, 3 and 4 or more. The compares
+  count drain and sweep operations too, since a clear is an update of its bin;
+* two adders: ``sum_q + {1, mag3}`` and ``base_q + {1, mag3}``;
+* ``sum_q`` takes the first when ``select_sum`` is set (distance 1), else the second, then
+  the clear. ``select_sum`` and ``clear3`` are duplicated, one copy for each 16-bit slice;
+* the drain, which today takes the bypass's output, takes ``select_sum ? sum_q : base_q``
+  through a two-way choice of its own, outside the loop;
+* ``rd_q``, ``write_q2`` and the selects ``select_write1``, ``select_write2`` and
+  ``select_read`` are removed.
+
+By distance, the value that the update in stage 3 adds to is ``sum_q`` (distance 1),
+``write_q1`` (distance 2, through ``base_q`` loaded from ``sum_q``), ``write_q2``
+(distance 3, through ``base_q`` loaded from ``write_q1``, so the unknown read of a bin
+written at the same edge is never taken), and the SRAM (distance 4 and more, through
+``base_q`` loaded from ``read_data``), as today. With a bubble between two updates the
+stage registers hold, and ``base_q`` still holds the newest copy. The loop loses the
+AND-OR level and the select's fanout, about 50 to 70 ps at the slow corner, to be
+measured on the ``sum_q`` endpoints. It costs eight 64-bit registers and eight adders more
+and saves the eight ``write_q2`` registers, about 2% of the cell area in all. The path
+``base_q -> add -> choice -> clear -> sum_q`` is as deep as the loop, so the loop report
+then lists every path into ``sum_q`` from ``sum_q``, ``base_q`` and the copies of
+``select_sum`` and ``clear3``. The lane's loop cells may be kept beside its SRAM by a
+region, and given SLVT within the 35% share. The cycle counts of the lane and the row end
+are unchanged.
+
+Row search and mode decision, one stage more
+""""""""""""""""""""""""""""""""""""""""""""
+
+Each product that misses would get a second stage: the partial products are reduced to a
+carry-save pair in the first, and added in the second. The worst case QP leaves at cycle
+120 (at ``P = 32``) and the drain ends at about cycle 149. Intake waits for both, so the
+search has about 28 cycles of room before the pause grows. Beyond that each cycle of the
+search lengthens the pause, about 0.00004 coefficients a cycle each, until the 176-cycle
+bound. Each change alone, and all together:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - change
+     - cycles
+     - effect
+   * - estimate unit: the three stage-4 products and the stage-6 products in two stages
+     - +2 to the search
+     - QP at 122, pause unchanged
+   * - choice: ``R x est`` in two stages
+     - +1 to the search
+     - QP at 121, pause unchanged
+   * - adder tree: one level more
+     - +1 to the search
+     - QP at 121, pause unchanged
+   * - mode decision: ``LAMBDA x bits`` in two stages
+     - +1 to each decision
+     - decisions one cycle later, row end unchanged
+   * - all four
+     - +4 to the search
+     - QP at 124, pause 149, lookup unchanged
+
+The row search needs the mode decision's totals only for the row's header bits ``H``,
+which enter at the estimate's last add, about 100 cycles after the row end. With the
+mode-decision change the drain and the lookahead lookup therefore start once the lanes
+and ``block_count`` are done, and ``H`` joins at the estimate, so the lookup stays at 16
+cycles after the row's last beat (the interface, Lookahead record) and the interface does
+not change.
+
+Power and IR at 909 ps
+^^^^^^^^^^^^^^^^^^^^^^
+
+On the workload at 909 ps the grade draws 69.2 mW at the typical corner, 58.2 mW of it
+in the SRAMs as the specification takes them, against 63.1 mW at 1.0 GHz. The static
+drop is 1.88% on VDD and 1.97% on VSS (13.8 mV against the 21 mV that 3% allows), both
+at the first histogram bank, against 1.69% and 1.77% at 1.0 GHz. Both figures rest on
+the SRAMs' assumed power and are estimates.

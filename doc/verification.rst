@@ -3,7 +3,7 @@ Verification
 
 The block is verified against its specification at three levels: a Python reference
 model with hand-worked tests, a self-checking top-level testbench written from the
-specification by an engineer who did not write the RTL, and the project's own checks of
+specification apart from the RTL, and the project's own checks of
 the layout that the sign-off command does not make. This page lists what each covers,
 how each was seen to fail, and what is known not to be covered.
 
@@ -26,7 +26,10 @@ Testbench
 ---------
 
 ``tb/rcmd_tb.sv`` checks every decision, row QP and register read against its own
-transaction-level scoreboard (``tb/rcmd_scoreboard.sv``). Its eleven runs:
+transaction-level scoreboard (``tb/rcmd_scoreboard.sv``). Every run takes the core period
+from ``+period_ns`` and the fabric period from ``+hclk_period_ns``, 2.0 ns unless given,
+and prints the least and the most cycles from a row's end to its QP. The 1.1 GHz grade's
+design description passes 0.909 and 2.0 ns. Its eleven runs:
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +38,8 @@ transaction-level scoreboard (``tb/rcmd_scoreboard.sv``). Its eleven runs:
      - what it drives
    * - ``workload``
      - two 8Kp60 CTU rows (184,320 beats each) with ``coef_valid`` held high; prints
-       ``FIGURE coef_per_cycle`` and ``FIGURE rowqp_latency_cycles``, and asserts that
+       ``FIGURE coef_per_cycle``, counting each row with the pause after it up to the
+       restart of intake, and ``FIGURE rowqp_latency_cycles``, and asserts that
        ``coef_ready`` is low only from a row's last beat to the bank clear
    * - ``cases``
      - the six case files of the model
@@ -67,7 +71,9 @@ transaction-level scoreboard (``tb/rcmd_scoreboard.sv``). Its eleven runs:
 
 Every check of the bench was seen to fail on a deliberate fault in a copy (a cost off by
 one, the tie rule reversed, fullness off by one, a lost update, a missing flag, tighter
-latency and throughput bounds, a wrong line in a case file).
+latency and throughput bounds, a wrong line in a case file). The check that intake
+restarts after the workload's last row failed on a copy that stopped 20 cycles after it
+(``intake did not restart after the last row``).
 
 Through the sign-off command's bench, coverage and mutant checks (``make function``,
 ``build/signoff/function``) all runs passed in 35 s of simulation, against 32 s in the

@@ -98,3 +98,13 @@ built. Area is standard-cell area in um2, macros excluded.
      - 0
      - 0
      - 10702
+   * - :doc:`10_grade_1100_first_read`
+     - 9d64ce7
+     - the 1.1 GHz grade (909 ps) to GDS, whole sign-off: all pass but record, and power
+       and IR until their workload was named right
+     - +29.7
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 10859
