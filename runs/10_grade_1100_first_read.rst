@@ -203,6 +203,11 @@ Of the 69.2 mW, 58.2 mW is the SRAMs' as the specification takes them (63.1 and 
 at 1.0 GHz), so power and drop are estimates. The record check has no row for the grade, which the grade's first
 recorded run will write.
 
+.. image:: img/final_10.png
+   :width: 480
+
+The routed grade (``6_final``), supplies hidden.
+
 The project's own checks on the same build:
 
 .. code-block:: text
