@@ -293,6 +293,23 @@ floorplan, placement, tree, global route, route and final DEF, SPEF, netlist, LE
 Liberty at both corners and both modes' constraints byte for byte. The GDS has the same
 size and differs in 2,176 bytes, the date stamps of its library and structure records.
 
+A fresh clone of 41a807b then ran ``make signoff THREADS=6`` with no grade, in 62
+minutes:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_coef_per_cycle=7.9936 bench_rowqp_latency_cycles=120 synth_cells=56839
+            cell_area_um2=10702 power_mw=63.05 period_ns=1 setup_slack_ns=0.017785
+            hold_slack_ns=0.012288 exceptions=14 max_delays_ns=1
+   SIGNOFF PASS rcmd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   Loops found: 8 of 8, worst slack 33.010131 ps
+   7 passed, 0 failed
+
+Every figure is the release's but the workload's rate, which the bench now counts with
+the pause after each row (7.9936 against 7.9968). A fresh clone's ``.ci/run`` on the same
+commit gave 12 passed, 0 failed, in 30 minutes.
+
 Not done
 --------
 
