@@ -283,7 +283,10 @@ The row search of row ``r`` of channel ``c`` looks up row ``r+1`` of ``c``:
 * the entry is free and the input register holds row ``r+1`` of ``c`` at the edge that
   ends the lookup's request cycle: the record is used from the register, which empties,
   and it is never written. The lookup is made 16 cycles after the row's last beat is
-  taken, so a record taken up to 15 cycles after that beat is still used;
+  taken, so a record taken up to 15 cycles after that beat is still used. For a row that
+  ends by rule 2 the count starts at the beat that ends it. The lookup is made 15 cycles
+  after that beat is taken, however long after the row's last beat it came, so a record
+  taken up to 14 cycles after that beat is still used;
 * otherwise the record ``DEFAULT_TARGET``, ``DEFAULT_RATIO`` is used and
   ``STATUS.la_missing`` is set. A valid entry that holds another row is left as it is.
 

@@ -226,3 +226,9 @@ Not covered
   the other port groups have no sign-off figure to meet.
 * The SRAM models are the project's own, and the SRAMs' timing views are typical only,
   so every figure on a path through an SRAM is an estimate.
+* The lookahead lookup of a row that ends by rule 2 (15 cycles after the beat that ends
+  it is taken, as the interface gives it under *Lookahead record*) is not checked by the
+  bench, which is frozen until release 1.1. It was measured once in a simulation of the
+  RTL outside the bench: for gaps of 0 to 200 cycles between the row's last beat and the
+  beat that ends it, with and without a waiting candidate 0 block, a record taken up to
+  14 cycles after that beat was used and one taken 15 cycles after it was not.
