@@ -46,11 +46,15 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM views are typical only, so their delays take twice the margin
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+# The SRAM views are typical only, so their delays and their setup and hold checks take
+# twice the margin. A check's derate counts in its pessimistic direction: the setup check
+# takes the late factor and the hold check the early one, so both grow by 10%.
+foreach sram {fakeregfile_128x64 fakeram_256x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram]
+  set_timing_derate -early 1.10 -cell_check [get_lib_cells */$sram]
+  set_timing_derate -late 1.10 -cell_check [get_lib_cells */$sram]
+}
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
@@ -112,45 +116,43 @@ set_false_path -hold -from $core_registers -to $fabric_registers
 
 # Paths between the clocks that the bounds above leave out: two clock gates whose enables
 # take words of the other clock, and the scan inputs, which count from clk, into the fabric
-# flops that start three chains. While the fabric period is a whole number of core periods,
-# as at the 1.0 GHz grade, the clocks' relation times these paths against one core period.
-# At other core periods the clocks' edges come as close as a picosecond, so the paths are
-# bounded by one core period, as the crossings are. The gate of the table address in config
-# takes reg_addr only under the synchronized request, and the bridge's read-data gate takes
-# held_error only under the synchronized acknowledge. In functional mode the scan inputs
-# reach no flop, since scan_en holds every flop on its data input.
-if {fmod($fabric_period, $core_period) != 0.0} {
-  set table_address_enable {}
-  set read_data_enable {}
-  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-    set gate_name [get_full_name $gate]
-    if {[string match *u_config?u_table_address_gate?* $gate_name]} {
-      lappend table_address_enable [get_pins -of_objects $gate -filter "name == ENA"]
-    } elseif {[string match *u_ahb_bridge?u_read_gate?* $gate_name]} {
-      lappend read_data_enable [get_pins -of_objects $gate -filter "name == ENA"]
-    }
+# flops that start three chains. The clocks are asynchronous at every speed grade, so
+# these paths are bounded by one core period, as the crossings are, and not timed by the
+# clocks' relation (which at 1.0 GHz would time them only because the fabric period is
+# twice the core's). The gate of the table address in config takes reg_addr only under the
+# synchronized request, and the bridge's read-data gate takes held_error only under the
+# synchronized acknowledge. In functional mode the scan inputs reach no flop, since
+# scan_en holds every flop on its data input. The constraints stop if a gate is missing.
+set table_address_enable {}
+set read_data_enable {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set gate_name [get_full_name $gate]
+  if {[string match *u_config?u_table_address_gate?* $gate_name]} {
+    lappend table_address_enable [get_pins -of_objects $gate -filter "name == ENA"]
+  } elseif {[string match *u_ahb_bridge?u_read_gate?* $gate_name]} {
+    lappend read_data_enable [get_pins -of_objects $gate -filter "name == ENA"]
   }
-  if {[llength $table_address_enable] != 1 || [llength $read_data_enable] != 1} {
-    error "expected one table address gate and one read-data gate"
-  }
-  set_max_delay -ignore_clock_latency $core_period -from $fabric_registers -to $table_address_enable
-  set_false_path -hold -from $fabric_registers -to $table_address_enable
-  set_max_delay -ignore_clock_latency $core_period -from $core_registers -to $read_data_enable
-  set_false_path -hold -from $core_registers -to $read_data_enable
-  set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_in*] -to $fabric_registers
+}
+if {[llength $table_address_enable] != 1 || [llength $read_data_enable] != 1} {
+  error "expected one table address gate and one read-data gate"
+}
+set_max_delay -ignore_clock_latency $core_period -from $fabric_registers -to $table_address_enable
+set_false_path -hold -from $fabric_registers -to $table_address_enable
+set_max_delay -ignore_clock_latency $core_period -from $core_registers -to $read_data_enable
+set_false_path -hold -from $core_registers -to $read_data_enable
+set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_in*] -to $fabric_registers
 
-  # No sign-off mode times scan_en, which functional mode holds at 0 and shift mode at 1.
-  # The layout flow times it for its buffer tree and the shift paths' hold repair, and
-  # there it also reaches the fabric flops and the test enables of the fabric gates.
-  if {[info exists ::scan_enable_free] && $::scan_enable_free} {
-    set fabric_test_enables {}
-    foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-      set gate_clocks [get_property [get_pins -of_objects $gate -filter "name == CLK"] clocks]
-      if {[lsearch -exact [lmap clock $gate_clocks {get_full_name $clock}] hclk] >= 0} {
-        lappend fabric_test_enables [get_pins -of_objects $gate -filter "name == SE"]
-      }
+# No sign-off mode times scan_en, which functional mode holds at 0 and shift mode at 1.
+# The layout flow times it for its buffer tree and the shift paths' hold repair, and
+# there it also reaches the fabric flops and the test enables of the fabric gates.
+if {[info exists ::scan_enable_free] && $::scan_enable_free} {
+  set fabric_test_enables {}
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set gate_clocks [get_property [get_pins -of_objects $gate -filter "name == CLK"] clocks]
+    if {[lsearch -exact [lmap clock $gate_clocks {get_full_name $clock}] hclk] >= 0} {
+      lappend fabric_test_enables [get_pins -of_objects $gate -filter "name == SE"]
     }
-    set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_en] \
-      -to [concat $fabric_registers $fabric_test_enables]
   }
+  set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_en] \
+    -to [concat $fabric_registers $fabric_test_enables]
 }

@@ -40,11 +40,15 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM views are typical only, so their delays take twice the margin
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+# The SRAM views are typical only, so their delays and their setup and hold checks take
+# twice the margin. A check's derate counts in its pessimistic direction: the setup check
+# takes the late factor and the hold check the early one, so both grow by 10%.
+foreach sram {fakeregfile_128x64 fakeram_256x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$sram]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$sram]
+  set_timing_derate -early 1.10 -cell_check [get_lib_cells */$sram]
+  set_timing_derate -late 1.10 -cell_check [get_lib_cells */$sram]
+}
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
