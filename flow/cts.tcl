@@ -57,6 +57,7 @@ if {![info exists ::clock_tree_hook_seen]} {
     $buffer setPlacementStatus PLACED
     incr buffered
   }
+
   # A net that bears a port's name but not the port would be taken for the port in a
   # netlist. Placement's repairs can leave the scan outputs' old constant so named.
   set renamed 0
@@ -76,6 +77,32 @@ unset ::clock_tree_hook_seen
 
 # After the tree. The scan chains are put in leaf order first.
 source [file join [file dirname [info script]] scan_order.tcl]
+
+# Timing repair may take a port's buffer out to speed its path (blk_channel[0] lost
+# its own so), and sign-off wants one between each port and its logic. They are kept.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set kept 0
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1} {
+    set inst [[lindex $iterms 0] getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "Clock tree: $kept port buffers kept from repair"
 
 # Port budgets count from the mean arrival of the built tree, so the constraints are
 # read again now that it exists
