@@ -44,4 +44,22 @@ rename rcmd_set_driving_cell set_driving_cell
 
 set library [dict get {slow rcmd_ss fast rcmd_ff} $view_corner]
 write_timing_model -library_name $library -cell_name rcmd $view_dir/$library.lib
+
+# The port budgets count from one register of each clock, which sign-off times at its
+# derated arrival behind the ports' driving cell, late for setup and early for hold. The
+# model has no OCV, so the views check needs these arrivals to compare its figures with
+# sign-off's.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set reference_file [open $::env(REPORTS_DIR)/view_reference_$view_corner.tsv w]
+foreach {clock edge} [list clk $core_edge hclk $fabric_edge] {
+  set pin [get_pins [lindex $edge end]]
+  with_output_to_variable text {
+    report_arrival $pin
+  }
+  if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+    error "no rising arrival of $clock at [get_full_name $pin]: $text"
+  }
+  puts $reference_file [join [list $clock [get_full_name $pin] $early $late] \t]
+}
+close $reference_file
 report_checks -path_delay min_max -format end

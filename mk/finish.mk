@@ -15,7 +15,7 @@ VIEWS = $(addprefix $(FINAL_DIR)/,$(VIEW_NAMES))
 VIEW_SESSION = $(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_DIR=$(abspath $(FINAL_DIR))
 
 .PHONY: cts global-route route final views clock-report cell-mix loop-report-final scan-hops \
-	slack-classes slack-classes-place slack-classes-final
+	slack-classes slack-classes-place slack-classes-final sram-checks
 
 # The flow restarts a stage when its database is gone. A changed hook removes the
 # database of its own stage; a changed setting removes the clock tree's, since the
@@ -142,6 +142,7 @@ check-views: views
 	fi
 	set -o pipefail; VIEW_DIR=$(abspath $(FINAL_DIR)) VIEW_CHECK_DIR=$(abspath $(VIEW_CHECK_DIR)) \
 	  VIEW_LEF=$(abspath $(VIEW_CHECK_LEF)) VIEW_FACTS=$(abspath $(VIEW_CHECK_DIR))/facts.tsv \
+	  VIEW_REFERENCE_DIR=$(abspath $(PNR_DIR))/reports/asap7/rcmd/base \
 	  VIEW_RTL=rtl/rcmd.sv VIEW_CORE_PERIOD=$(CORE_PERIOD_PS) VIEW_KIT_DIR=$(FLOW_HOME)/platforms/asap7 VIEW_NAMES="$(VIEW_NAMES)" \
 	  VIEW_BUDGETS="$(VIEWS_BUDGETS)" $(PNR_TCL) scripts/check_views.tcl 2>&1 | tee $(VIEW_CHECK_DIR)/check_views.log
 
@@ -166,3 +167,11 @@ slack-classes-place: place
 
 slack-classes-final: final
 	$(call slack_classes,6_final.odb,0,CLASS_SPEF=$(abspath $(PNR_RESULTS))/6_final.spef)
+
+# Setup and hold checks at an input of each SRAM kind, with and without the check derate
+sram-checks: final
+	for corner in slow fast; do \
+	  $(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/scripts/sram_checks.tcl \
+	    RUN_LOG_NAME_STEM=sram_checks_$$corner CORNERS=$$corner || exit 1; \
+	done
+	cat $(PNR_DIR)/reports/asap7/rcmd/base/sram_checks_slow.rpt $(PNR_DIR)/reports/asap7/rcmd/base/sram_checks_fast.rpt

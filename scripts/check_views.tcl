@@ -3,6 +3,7 @@ set view_dir $::env(VIEW_DIR)
 set work_dir $::env(VIEW_CHECK_DIR)
 set lef_file $::env(VIEW_LEF)
 set facts_file $::env(VIEW_FACTS)
+set reference_dir $::env(VIEW_REFERENCE_DIR)
 set rtl_file $::env(VIEW_RTL)
 set kit_dir $::env(VIEW_KIT_DIR)
 set tolerance 5.0
@@ -86,6 +87,33 @@ close $stream
 if {[llength $die_box] != 4} {
   failure "$facts_file gives no die"
   set die_box {0 0 0 0}
+}
+
+# Derated arrival of the registers that the block's port budgets count from, as the
+# views' own sessions found them on the layout
+set reference_arrivals {}
+foreach {corner corner_name} {ss slow ff fast} {
+  set file [file join $reference_dir view_reference_$corner_name.tsv]
+  if {![file exists $file]} {
+    failure "no reference arrivals at $corner_name: $file is missing"
+  } else {
+    set stream [open $file]
+    foreach line [split [string trim [read $stream]] \n] {
+      if {[llength [split $line \t]] != 4} {
+        failure "unparsed line in $file: $line"
+        continue
+      }
+      lassign [split $line \t] clock pin early late
+      dict set reference_arrivals $corner $clock [dict create pin $pin early $early late $late]
+    }
+    close $stream
+  }
+  foreach clock {clk hclk} {
+    if {![dict exists $reference_arrivals $corner $clock]} {
+      failure "$file gives no reference arrival of $clock"
+      dict set reference_arrivals $corner $clock [dict create pin none early 0.0 late 0.0]
+    }
+  }
 }
 
 # Every view of the set, and constraints that stand alone
@@ -535,11 +563,9 @@ foreach group $group_names {
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# Scan inputs into the fabric flops that start some chains are bounded by one core period
-# when the core period does not divide the fabric period, as in the block's constraints
-if {fmod(2000.0, $core_period) != 0.0} {
-  set_max_delay -ignore_clock_latency $core_period -from [group_ports scan_inputs] -to [get_clocks hclk]
-}
+# Scan inputs into the fabric flops that start some chains are bounded by one core period,
+# as in the block's constraints
+set_max_delay -ignore_clock_latency $core_period -from [group_ports scan_inputs] -to [get_clocks hclk]
 
 # The model folds the block's clock insertion into its arcs. Port budgets count from
 # the mean arrival at the block's registers, which the neighbours on the same taps
@@ -582,6 +608,25 @@ proc worst_path {ports direction delay corner} {
   set path [lindex $paths 0]
   set point [expr {$direction eq "input" ? "startpoint" : "endpoint"}]
   return [list [get_property $path slack] [get_full_name [get_property $path $point]]]
+}
+
+# An output as sign-off times it, for the comparison: the block's OCV on the model's arcs,
+# and the neighbours' clock at the derated arrival of the register that the budget counts
+# from, late for setup and early for hold. The model's setup and hold arcs at the inputs
+# take no derate, so inputs are compared without it.
+proc derated_output_path {port group check delay corner} {
+  set clock [dict get $::group_clock $group]
+  set side [dict get {setup late hold early} $check]
+  set reference [dict get $::reference_arrivals $corner $clock $side]
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late 1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late 1.05 -net_delay
+  set_clock_latency -source $reference [get_clocks ${clock}_neighbours]
+  set path [worst_path [get_ports [list $port]] output $delay $corner]
+  unset_timing_derate
+  set_clock_latency -source [dict get $::arrivals $corner $clock] [get_clocks ${clock}_neighbours]
+  return $path
 }
 
 # Setup at SS and hold at FF, each with its corner's register arrival
@@ -629,7 +674,11 @@ foreach {check delay corner} {setup max ss hold min ff} {
       continue
     }
     set group [dict get $port_group [lindex [dict get $rtl_bits $port] 0]]
-    set view_path [worst_path [get_ports [list $port]] $direction $delay $corner]
+    if {$direction eq "output"} {
+      set view_path [derated_output_path $port $group $check $delay $corner]
+    } else {
+      set view_path [worst_path [get_ports [list $port]] $direction $delay $corner]
+    }
     set view_slack [expr {$view_path eq "" ? "" : [lindex $view_path 0]}]
     dict lappend comparisons $group [list $kind $port $signoff_slack $view_slack]
   }
@@ -674,8 +723,15 @@ proc compare {kind clock signoff_slack view_slack} {
 }
 
 puts ""
+foreach corner {ss ff} {
+  foreach clock {clk hclk} {
+    set reference [dict get $reference_arrivals $corner $clock]
+    puts [format "Budget register of %s at %s: %s, derated arrival %.1f to %.1f ps" $clock \
+      [string toupper $corner] [dict get $reference pin] [dict get $reference early] [dict get $reference late]]
+  }
+}
 puts "Port budgets on the delivered views, setup at SS with rcmd_ss.lib and hold at FF with rcmd_ff.lib"
-puts [format "Sign-off figures from %s (%s), tolerance %.1f ps; recovery and removal bounds %.1f ps (clk) and %.1f ps (hclk) at SS, %.1f and %.1f ps at FF" \
+puts [format "Sign-off figures from %s (%s), outputs with OCV from the budget register, tolerance %.1f ps; recovery and removal bounds %.1f ps (clk) and %.1f ps (hclk) at SS, %.1f and %.1f ps at FF" \
   $signoff_report $signoff_verdict $tolerance \
   [expr {$tolerance + [dict get $half_spreads ss clk]}] [expr {$tolerance + [dict get $half_spreads ss hclk]}] \
   [expr {$tolerance + [dict get $half_spreads ff clk]}] [expr {$tolerance + [dict get $half_spreads ff hclk]}]]
