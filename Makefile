@@ -100,7 +100,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# From a clean checkout to GDS, then the sign-off command and the project's own checks
+# From a clean checkout to GDS, then the sign-off command and the project's own checks,
+# for the grade given or for both. Both grades' layouts run side by side with half the
+# threads each, and their sign-off runs one after the other, since a whole run takes most
+# of the memory. The last line counts every grade's checks.
 SIGNOFF_STEPS = signoff-run check-views clock-report cell-mix loop-report-final scan-sim xcheck
 
 # SIGNOFF_ARGS passes --record or --release to the sign-off command
@@ -109,15 +112,27 @@ SIGNOFF_ARGS ?=
 signoff-run: views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(SIGNOFF_NAME)
 
-signoff: views
-	@passed=0; failed=0; failures=; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+LAYOUT_THREADS = $(if $(word 2,$(SIGNOFF_GRADES)),$$(( ($(THREADS) + 1) / 2 )),$(THREADS))
+
+signoff:
+	@mkdir -p build; \
+	pids=; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  $(MAKE) --no-print-directory GRADE=$$grade THREADS=$(LAYOUT_THREADS) views \
+	    > build/signoff_views_$$grade.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done; \
+	passed=0; failed=0; failures=; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  echo "=== grade $$grade: layout"; tail -n 12 build/signoff_views_$$grade.log; \
+	  for step in $(SIGNOFF_STEPS); do \
+	    echo "=== grade $$grade: $$step"; \
+	    if $(MAKE) --no-print-directory GRADE=$$grade $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$grade:$$step"; fi; \
+	  done; \
 	done; \
 	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed (grades $(SIGNOFF_GRADES))"; \
 	test $$failed -eq 0
 
 # Pictures of the placed and the final layout

@@ -2,6 +2,8 @@
 # GRADE=1000, the default, is the 1.0 GHz grade as released; GRADE=1100 has a 909 ps core
 # period. A grade has its own constraints, design description, sign-off configuration and
 # build folder. The RTL, the floorplan, the pins and the layout settings are shared.
+# make signoff with no grade given signs off both.
+SIGNOFF_GRADES := $(or $(GRADE),1000 1100)
 GRADE ?= 1000
 ifeq ($(GRADE),1000)
 GRADE_SUFFIX :=
