@@ -331,7 +331,8 @@ if {$stage eq "place"} {
         break
       }
       set master_name [[[$driver getInst] getMaster] getName]
-      if {[string match INV* $master_name]} {
+      # Repair may also use the kit's clock inverters (CKINVDC) on the enable's tree
+      if {[string match INV* $master_name] || [string match CKINV* $master_name]} {
         set inverted [expr {!$inverted}]
       } elseif {![string match BUF* $master_name]} {
         set net "NULL"
