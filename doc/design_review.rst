@@ -300,9 +300,11 @@ today's in every case worked. The fixes below are in the specification now.
      - The SRAMs' derate scales their delays but not their setup and hold checks, and
        figures through their typical-only views were not marked as estimates.
      - minor
-     - the figures are marked; a check derate is an open item for release 1.1, since it
-       changes the 1.0 GHz grade's repair.
-     - sign-off ``slack`` at FF at both grades with the check derate, at the closure
+     - the figures are marked. For release 1.1 the SRAMs' setup and hold checks take 10%,
+       each in its pessimistic direction, at both grades and in both modes, and both grades
+       were closed again by repair.
+     - ``make sram-checks`` (55 ps for 50 ps at both corners) and sign-off ``slack`` at
+       both grades (run record *Release 1.1 closure*)
    * - G14
      - The cycle budget and the IR figure were not derived for 909 ps.
      - minor
@@ -342,3 +344,32 @@ today's in every case worked. The fixes below are in the specification now.
      - minor
      - the specification says how each mode treats ``rst_n``.
      - sign-off ``sdc`` of both grades
+
+Review of the 1.1 GHz grade's first read
+----------------------------------------
+
+Run record *1.1 GHz grade, first read* was read against the requirements and the
+specification. One finding was new. G13 above was the other, and both are fixed for
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 27 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G20
+     - The bounds on the two gate enables, on ``scan_in`` into the fabric flops and, in the
+       flow, on ``scan_en`` applied only when the core period does not divide the fabric
+       period. At 1.0 GHz the clocks' relation timed those paths, setup with clock latency
+       and hold against coincident edges. The clocks are asynchronous at both grades, so
+       that was no timing of the paths, and it held only because 2,000 is twice 1,000.
+     - minor
+     - the paths are bounded by one core period at every grade, with the gates named and
+       the constraints stopping if one is missing.
+     - sign-off ``exceptions`` and ``slack`` of both grades (run record *Release 1.1
+       closure*)
+

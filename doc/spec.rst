@@ -333,7 +333,9 @@ about 615 ps at the 1.1 GHz grade:
 The forwarding loop of ``hist_lane`` is the one path that can't be cut, so its flops and
 adder may use the faster thresholds. The share of SLVT cells stays at or below 35% of all
 cells, flops included. The SRAMs' read path (218 ps clock-to-output, 10% derate on their
-typical-only view) is registered at once in ``rd_q``.
+typical-only view) is registered at once in ``rd_q``. The SRAMs' setup and hold checks
+take the same 10%, each in its pessimistic direction, so the 50 ps hold of their inputs
+counts as 55 ps.
 
 Ports are timed from the mean clock arrival at the registers, with the specification's
 budgets:
@@ -420,46 +422,69 @@ only from 53,659 to 55,477 between 4 and 12 candidates, because the estimate uni
 one candidate a cycle and only the window sums and the choice grow with the count. So
 ``NUM_CANDIDATES`` stays at 8 (see the run record on the first synthesis).
 
-The planned size is now that of the signed-off layout, about 70,000 placed cells with
-taps, or 66,000 without. Its cells by kind, as the cell-mix report counts them on the
-final database (see the run record on the scan hold repair):
+The planned size is now that of the signed-off layouts, about 69,000 placed cells with
+taps at 1.0 GHz and 71,000 at 1.1 GHz. Their cells by kind, as the cell-mix report counts
+them on the final database of the release 1.1 record run (run record *Release 1.1
+closure*):
 
 .. list-table:: Final layout by kind
    :header-rows: 1
 
    * - kind
-     - cells
+     - cells, 1.0 GHz
+     - area (um2)
+     - cells, 1.1 GHz
      - area (um2)
    * - logic
-     - 42,956
-     - 4,810
+     - 41,981
+     - 4,769
+     - 42,322
+     - 4,820
    * - registers (scan flops and lockup latches)
-     - 13,749
+     - 13,750
+     - 5,015
+     - 13,750
      - 5,015
    * - clock gates
      - 378
      - 99
+     - 378
+     - 99
    * - clock tree buffers
-     - 1,059
+     - 864
+     - 207
+     - 914
      - 229
    * - timing-repair buffers
-     - 4,333
-     - 322
+     - 4,325
+     - 336
+     - 5,592
+     - 425
    * - port buffers
-     - 416
-     - 25
+     - 414
+     - 30
+     - 409
+     - 30
    * - hold buffers
-     - 2,955
-     - 202
+     - 2,817
+     - 192
+     - 2,903
+     - 195
    * - taps
      - 4,386
      - 128
+     - 4,386
+     - 128
    * - placed, in all
-     - 70,232
-     - 10,830
+     - 68,915
+     - 10,775
+     - 70,654
+     - 10,941
    * - fill and decap
-     - 77,057
-     - 9,295
+     - 76,825
+     - 9,350
+     - 76,041
+     - 9,184
 
 Most of the logic is the 512 threshold comparators of ``zero_qp`` and the products of the
 row estimate, and most of the register area is the scan flops. Nothing was added to reach
@@ -540,9 +565,8 @@ passes the fabric period (2.0 ns) to every bench run, and its own sign-off confi
 The grade's limits are the locked file of the specification. The design description and
 the sign-off configuration are written from the 1.0 GHz grade's by a script, and
 ``make ci`` fails when they differ from what it writes. The floorplan, pins and outline
-are shared. With no grade, ``make`` builds the 1.0 GHz grade: its synthesized netlist and
-its layout, final DEF and views are byte-identical to the release build (run record
-*1.1 GHz grade, first read*).
+are shared. With no grade, ``make`` builds the 1.0 GHz grade, and ``make signoff`` builds
+and signs off both grades.
 
 Constraints at 909 ps
 ^^^^^^^^^^^^^^^^^^^^^
@@ -566,15 +590,16 @@ constraints alone, found three such paths:
   route). No sign-off mode times ``scan_en``: functional mode holds it at 0 and shift
   mode at 1.
 
-The functional constraints now bound these paths by one core period, as the crossings
-are, whenever the core period does not divide the fabric period. The two gate enables are
-named, so a new path into another gate's enable from the other clock fails timing at
-909 ps instead of being bounded. Every chain must also end on a core flop, since a bridge
-flop driving ``scan_out`` would meet the same 1 ps relation; the chains today start in the
-bridge and end in the core. At 1.0 GHz the block of constraints does not apply, and the
-1.0 GHz grade's constraints evaluate as before. The views check bounds the scan inputs
-into ``hclk`` captures of the grade's models in the same way, and so must a top that
-times them.
+The functional constraints bound these paths by one core period, as the crossings are,
+at both grades. At 1.0 GHz the clocks' relation had timed their setup with clock latency
+and their hold against coincident edges. That is no timing of an asynchronous path, and
+it held only because 2,000 is twice 1,000. The two gate enables are named, and the
+constraints stop if either is missing, so a new path into another gate's enable from the
+other clock fails timing at 909 ps instead of being bounded. Every chain must also end on
+a core flop, since a bridge flop driving ``scan_out`` would meet the same 1 ps relation.
+The chains today start in the bridge and end in the core. The views check bounds the scan
+inputs into ``hclk`` captures of each grade's models in the same way, and so must a top
+that times them.
 
 First read
 ^^^^^^^^^^
@@ -705,11 +730,10 @@ and the 1.0 GHz grade would not read it. Any change to the RTL lays out and sign
 1.0 GHz grade again, and release 1.1 then hands over its new views with a note of what
 moved at its ports.
 
-Two items stand open for both grades. The SRAMs' derate covers their delays but not their
-setup and hold checks, so the 50 ps hold of their inputs at FF carries no margin for the
-typical-only view. A check derate would change the 1.0 GHz grade's repair, so it waits for
-release 1.1. The SRAMs' power at 4.4 and 3.3 mW is also an assumption of the
-specification, so the power and IR figures of the grade are estimates.
+The SRAMs' setup and hold checks now take the derate of their delays at both grades, and
+both grades were closed again by repair (run record *Release 1.1 closure*). The SRAMs'
+power at 4.4 and 3.3 mW is an assumption of the specification, so the power and IR figures
+of the grade are estimates.
 
 Forwarding loop, restructured
 """""""""""""""""""""""""""""
@@ -790,11 +814,54 @@ and ``block_count`` are done, and ``H`` joins at the estimate, so the lookup sta
 cycles after the row's last beat (the interface, Lookahead record) and the interface does
 not change.
 
+Closure
+^^^^^^^
+
+Both grades were laid out again for release 1.1 with the SRAM check derate and the
+crossing bounds at every grade, with the RTL unchanged, and both signed off from a fresh
+clone (run record *Release 1.1 closure*). Setup slack at SS by class on the final
+databases, on the flow's timing with extracted parasitics, which is the lower of the two
+timings at both grades:
+
+.. list-table:: Final setup slack by class, ps
+   :header-rows: 1
+
+   * - class
+     - bar
+     - 1.0 GHz
+     - 1.1 GHz
+   * - forwarding loops
+     - +20
+     - +43.7
+     - +34.9
+   * - estimate unit
+     - +10
+     - +21.9
+     - +10.9
+   * - other row search
+     - +10
+     - +31.3
+     - +12.9
+   * - mode decision, config, block counts
+     - +10
+     - +31.4
+     - +15.7
+   * - ports and clock gate enables
+     - +10
+     - +62.4
+     - +45.1
+
+Every class clears its bar, so the rule called for no change. The estimate unit at
+909 ps clears it by 0.9 ps, and it is the first class that a change of the flow or the RTL
+would move. Its worst path runs from ``scaled_step`` into ``sum_product``, and sign-off reads
++17.7 ps on the same path. The grade's
+settings file and the estimate unit's second stage remain the remedies, in that order.
+
 Power and IR at 909 ps
 ^^^^^^^^^^^^^^^^^^^^^^
 
-On the workload at 909 ps the grade draws 69.2 mW at the typical corner, 58.2 mW of it
-in the SRAMs as the specification takes them, against 63.1 mW at 1.0 GHz. The static
-drop is 1.88% on VDD and 1.97% on VSS (13.8 mV against the 21 mV that 3% allows), both
-at the first histogram bank, against 1.69% and 1.77% at 1.0 GHz. Both figures rest on
-the SRAMs' assumed power and are estimates.
+On the workload at 909 ps the grade draws 69.3 mW at the typical corner, 58.2 mW of it
+in the SRAMs as the specification takes them, against 62.9 mW and 53.0 mW at 1.0 GHz. The
+static drop is 1.88% on VDD and 1.97% on VSS (13.8 mV against the 21 mV that 3% allows),
+both at the first histogram bank, against 1.71% and 1.79% at 1.0 GHz (run record
+*Release 1.1 closure*). Both figures rest on the SRAMs' assumed power and are estimates.
