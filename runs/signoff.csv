@@ -1,16 +1,31 @@
 name,figure,value
-rcmd,bench_coef_per_cycle,7.9968
+rcmd,bench_coef_per_cycle,7.9936
 rcmd,bench_rowqp_latency_cycles,120
-rcmd,cell_area_um2,10701.6
+rcmd,cell_area_um2,10647.2
 rcmd,core_area_um2,23837.1
 rcmd,die_area_um2,25209.7
-rcmd,excepted_endpoints,1166
-rcmd,exceptions,14
-rcmd,hold_slack_ns,0.012288
+rcmd,excepted_endpoints,1179
+rcmd,exceptions,19
+rcmd,hold_slack_ns,0.012661
 rcmd,max_delays_ns,1
 rcmd,period_ns,1
-rcmd,power_mw,63.0502
-rcmd,setup_slack_ns,0.017785
-rcmd,synth_cells,56839
-rcmd,timed_endpoints,57364
-rcmd,wire_length_um,418878
+rcmd,power_mw,62.914
+rcmd,setup_slack_ns,0.029528
+rcmd,synth_cells,55823
+rcmd,timed_endpoints,57366
+rcmd,wire_length_um,408300
+rcmd_1100,bench_coef_per_cycle,7.9936
+rcmd_1100,bench_rowqp_latency_cycles,120
+rcmd_1100,cell_area_um2,10813.4
+rcmd_1100,core_area_um2,23837.1
+rcmd_1100,die_area_um2,25209.7
+rcmd_1100,excepted_endpoints,1180
+rcmd_1100,exceptions,19
+rcmd_1100,hold_slack_ns,0.013174
+rcmd_1100,max_delays_ns,0.909
+rcmd_1100,period_ns,0.909
+rcmd_1100,power_mw,69.283
+rcmd_1100,setup_slack_ns,0.01768
+rcmd_1100,synth_cells,56208
+rcmd_1100,timed_endpoints,57366
+rcmd_1100,wire_length_um,403921
