@@ -4,14 +4,18 @@ Integration notes
 ``rcmd`` is a flat ASAP7 hard macro of 187.866 x 134.19 um. It takes coefficients and
 block descriptors from the transform stage on its west edge and lookahead records on its
 north edge, hands decisions and row QPs east, and is configured over AHB-Lite from the
-south, where its clocks, resets and scan ports also enter. Everything here can be read
-from the views and checked against them. Figures that move when the layout is rebuilt
+south, where its clocks, resets and scan ports also enter. It comes in two speed grades
+from one RTL and one floorplan: 1.0 GHz, and 1.1 GHz (a 909 ps core clock). Everything
+here can be read from the views and checked against them. Figures that move when the layout is rebuilt
 stand in *Figures* at the end, each with the run that made it.
 
 Views
 -----
 
-``make views`` writes the set into ``build/flow/pnr/final``:
+``make views`` writes the 1.0 GHz grade's set into ``build/flow/pnr/final``, and
+``make views GRADE=1100`` the 1.1 GHz grade's into ``build/grade_1100/flow/pnr/final``.
+The two abstracts are the same file byte for byte, and so is release 1.0's, so one LEF
+serves both grades and the floorplan of a chip does not change with the grade:
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +52,7 @@ Views
      - kept for the block's sign-off configuration
 
 Each Liberty model is written in a session that loads its own corner only, from the
-functional constraints with 5% OCV and the doubled derate on the SRAMs. The input driver
+functional constraints of its grade. The model's tables carry no OCV derate. The input driver
 is left out, so that the chip's driver is not counted twice. The arcs are measured
 from the clock pins and include the block's clock tree. The tree also appears by itself,
 as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``hclk``.
@@ -169,15 +173,15 @@ output drives 5 fF.
      - 1000 ps
    * - ``scan_in``, ``scan_out`` (south)
      - clk
-     - 400 ps
-     - 400 ps
+     - 40% of the period: 400 ps, 363.6 ps at 909 ps
+     - the same
    * - ``scan_en``, ``test_mode``
      -
      - held at 0
      -
    * - ``rst_n``
      -
-     - bounded at 1000 ps
+     - bounded at one core period
      -
 
 The budgets count from the mean clock arrival at the block's registers, which is where
@@ -190,37 +194,51 @@ them that way. A tree that reaches the block's pins at the same time as the neig
 registers loses the insertion delay on the outputs for setup and on the inputs for hold,
 and the ports then fail (*Figures*).
 
-``make check-views`` times the delivered models this way. It builds a bare top with one
+``make check-views`` times the delivered models of a grade this way. It builds a bare top with one
 ``rcmd`` and every port on a top port of the same name, puts the budgets on virtual
 clocks of the neighbours, and gives those clocks as source latency the midpoint of the
 earliest and latest register arrival that the model reports behind a ``BUFx2`` driver on
 the clock pin. Setup is timed at SS with ``rcmd_ss.lib`` and hold at FF with
-``rcmd_ff.lib``, each in its own scene. Where the sign-off report names a port, the
-figure at that port is compared with the block's sign-off, which counts from the
-mean arrival of its registers in the routed layout. In the release run the figures for
-``coef_ready`` (output setup) and ``hrdata[26]`` (output hold) agree within 4 ps. The recovery and removal checks of ``hresetn`` become
-plain setup and hold arcs in the model, beside that port's other checks, so there the
-model's figure can only be compared as a bound. The sign-off counts them from the
-register pin nearest the mean arrival, with that pin's early or late arrival as the
-check needs, and this pin can stand anywhere in the model's range of register
-arrivals. In the release run the sign-off's removal of ``hresetn``
-at FF counted from an arrival of 85.4 ps, 8.0 ps before the model's midpoint of
-93.4 ps, and read 18.2 ps where the model reads 28.1 ps. The check therefore allows the
-model's figure to stand above the sign-off's by 5 ps plus half the model's spread (10.6 ps
-for ``hclk`` at FF). An integrator who wants the block's own margin on ``hresetn`` takes
+``rcmd_ff.lib``, each in its own scene. Where the sign-off report names an output, the
+figure at that port is compared with the block's sign-off, timed as sign-off times it.
+Sign-off counts the budget from one register near the mean arrival, at that register's
+late arrival for setup and its early one for hold, both with 5% OCV, and applies the
+same OCV to the launch path. The comparison therefore puts the block's OCV on the
+model's arcs and gives the neighbours' clocks that register's derated arrival, which
+the sessions that write the models record beside them (``view_reference_slow.tsv`` and
+``view_reference_fast.tsv`` in the flow's reports). Without that, the check compared a
+model without OCV, counted from the midpoint, with the derated sign-off, and at
+``la_ready`` the two differences (32 ps on the launch, 26 ps on the capture) left the
+model 5.6 ps above sign-off. With it the model reads 2.7 ps below (*Figures*).
+
+The inputs' setup and hold arcs in the model take no derate, so inputs are compared as
+before, without OCV and from the midpoint. The recovery and removal checks of
+``hresetn`` become plain setup and hold arcs in the model, beside that port's other
+checks, so there the model's figure can only be compared as a bound. The sign-off
+counts them from the register pin nearest the mean arrival, with that pin's early or
+late arrival as the check needs, and this pin can stand anywhere in the model's range
+of register arrivals. In release 1.0 the sign-off's removal of ``hresetn`` at FF counted
+from an arrival of 85.4 ps, 8.0 ps before the model's midpoint of 93.4 ps, and read
+18.2 ps where the model read 28.1 ps. The check therefore allows the model's figure to
+stand above the sign-off's by 5 ps plus half the model's spread (5.8 to 14.3 ps at FF,
+by clock and grade). An integrator who wants the block's own margin on ``hresetn`` takes
 the sign-off's figure.
 
-``rst_n`` has a bound of one core period, not a budget. Its figure from the model counts
-the insertion delay of the registers behind it, which the block's bound leaves out,
-so it overstates the margin by about that delay.
+``rst_n`` has a bound of one core period (1000 ps, or 909 ps at the 1.1 GHz grade), not a
+budget. Its figure from the model counts the insertion delay of the registers behind
+it, which the block's bound leaves out, so it overstates the margin by about that delay.
 
 Clocks
 ------
 
-``clk`` (1.0 GHz) enters at the centre of the south edge and ``hclk`` (500 MHz) beside
-it. The clocks are asynchronous to each other and only the bridge crosses between them,
-through its synchronizers, so the chip declares them asynchronous. The block's
-constraints bound those crossings at one core period.
+``clk`` (1.0 GHz, or 1.1 GHz at that grade) enters at the centre of the south edge and
+``hclk`` (500 MHz at both grades) beside it. The clocks are asynchronous to each other
+and only the bridge crosses between them, through its synchronizers, so the chip
+declares them asynchronous. The block's constraints bound those crossings at one core
+period, and so the two clock gates whose enables take a qualified word of the other
+clock (``reg_addr`` into the table-address gate, ``held_error`` into the bridge's
+read-data gate) and ``scan_in`` into the ``hclk`` flops that start some chains. A top
+that times the models bounds ``scan_in`` into ``hclk`` captures the same way.
 
 The specification caps the core clock's insertion delay at 350 ps to every flop and SRAM
 clock pin at SS, with skew within 80 ps, so that the block matches the transform and
@@ -256,25 +274,29 @@ Scan
 ----
 
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, each of 859 flops, 13,744 in
-all. Five of them pass from ``hclk`` flops to ``clk`` flops through one lockup latch
-(``DLLx1``) each:
+all. Chains 10 to 15 start in ``hclk`` flops and pass to ``clk`` flops through one lockup
+latch (``DLLx1``) each. The chains are put in clock-leaf order after the tree, so the
+share of ``hclk`` flops differs between the grades:
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - flops
-     - of them on ``hclk``
+     - of them on ``hclk``, 1.0 GHz
+     - of them on ``hclk``, 1.1 GHz
      - lockup latches
      - inversion
-   * - 0 to 9, 14
+   * - 0 to 9
      - 859
+     - 0
      - 0
      - 0
      - yes
-   * - 10, 11, 12, 13, 15
+   * - 10 to 15
      - 859
-     - 3, 38, 11, 34, 16
+     - 5, 49, 5, 18, 16, 9
+     - 34, 21, 4, 22, 7, 14
      - 1 each
      - yes
 
@@ -299,7 +321,8 @@ channel's rows must be numbered without gaps. The row store is a ring of 256 row
 one-channel mode and four rings of 64 in four-channel mode, so the lookahead source may
 run up to a ring ahead of the rows being searched (255 rows in one-channel mode), and no
 further. The record of row r + 1 must be taken at the latest 15 cycles after the last
-beat of row r, when the row search of row r looks it up. Because of the wrap, a record
+beat of row r, when the row search of row r looks it up. If row r ends by rule 2, the
+limit is 14 cycles after the first beat of the next row is taken. Because of the wrap, a record
 more than one row late reads as the record of a row up to a ring ahead, and waits in its
 entry to be used for that row. In four-channel mode the source also sends records in
 the order in which the rows will be searched (the interface, *Lookahead record*).
@@ -307,13 +330,86 @@ the order in which the rows will be searched (the interface, *Lookahead record*)
 Speed grades
 ------------
 
-These notes are for the 1.0 GHz grade, whose views are those of release 1.0. The 1.1 GHz
-grade (909 ps) keeps the outline, pins and budgets, and is not handed off yet. At 909 ps
-the two clocks' edges come as close as 1 ps, so a top that times the grade's models
-bounds ``scan_in`` into ``hclk`` captures by one core period, as the block's own
-constraints do. Some chains start in ``hclk`` flops, and their scan inputs are otherwise
-timed against that picosecond. The views check does the same at the grade
-(specification, *1.1 GHz speed grade*).
+The two grades share the RTL, the outline, the pins, the power grid, the abstract, the
+port budgets in time, ``hclk`` at 500 MHz and the scan chains' structure. They differ in
+the core period and what follows it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0 GHz
+     - 1.1 GHz
+   * - ``clk`` period
+     - 1000 ps
+     - 909 ps
+   * - crossings, the two gate enables, ``scan_in`` into ``hclk`` flops, ``rst_n``
+     - bounded at 1000 ps
+     - bounded at 909 ps
+   * - scan ports' functional budget (40% of the period)
+     - 400 ps
+     - 363.6 ps
+   * - views
+     - ``build/flow/pnr/final``
+     - ``build/grade_1100/flow/pnr/final``
+   * - insertion delay, power, port timing of the models
+     - see *Figures*
+     - see *Figures*
+
+Each grade's Liberty models, netlist, SPEF, GDS and constraints come from its own layout
+and must be used together. The LEF is one file for both. A chip that changes grade
+changes its views and its timing constraints on the block, and keeps its floorplan.
+
+Since release 1.0 the 1.0 GHz grade was laid out again (run record *Release 1.1
+closure*), because the SRAMs' setup and hold checks now carry their derate and the paths
+into the two gate enables and from ``scan_in`` into ``hclk`` flops are bounded at every
+grade. Its abstract is unchanged. At the ports, through the models, the worst setup at SS
+and hold at FF moved as follows (ps, release 1.0 then release 1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup at SS
+     - hold at FF
+   * - coefficients
+     - 115.8 to 111.6
+     - 42.8 to 46.3
+   * - descriptors
+     - 81.4 to 89.5
+     - 44.8 to 38.5
+   * - ``coef_ready``
+     - 172.2 to 208.1
+     - 110.7 to 122.4
+   * - lookahead
+     - 133.0 to 156.9
+     - 42.0 to 49.8
+   * - ``la_ready``
+     - 242.2 to 180.7
+     - 120.0 to 128.7
+   * - decisions
+     - 288.6 to 315.7
+     - 70.3 to 65.8
+   * - row QP
+     - 328.2 to 325.2
+     - 66.7 to 48.8
+   * - AHB-Lite inputs
+     - 582.2 to 586.2
+     - 28.1 to 25.8
+   * - AHB-Lite outputs
+     - 635.7 to 596.9
+     - 54.6 to 53.0
+   * - scan inputs
+     - 268.4 to 312.3 (bounded now)
+     - 35.3 to 34.4
+   * - scan outputs
+     - 261.5 to 268.4
+     - 57.2 to 57.0
+
+``la_ready`` lost 61.5 ps of setup, because the core reset's branch to its output gate now
+passes a delay cell that repair placed (``HB1xp67``, 105 ps at SS), but it keeps 180.7 ps.
+Through the models every port meets its budget at both grades, with at least 70 ps of
+setup and 24 ps of hold.
 
 Estimates
 ---------
@@ -327,67 +423,57 @@ DRC and LVS.
 Figures
 -------
 
-The layout is that of the release run (``build/signoff/rcmd`` of a fresh clone of
-commit 78abe75, SIGNOFF PASS with the release bars, run record *Release 1.0*). In the
-same ``make signoff``, ``make views`` wrote the set from that routed database, and
-``make check-views`` timed it and compared it with the run ("views check" below).
+The layouts are those of the release 1.1 run (a fresh clone of 3615c5c,
+``make signoff SIGNOFF_ARGS=--release``, SIGNOFF PASS at both grades, run record *Release
+1.1*), whose sign-off figures equal the recorded rows of the closure (run record *Release
+1.1 closure*). The views check figures come from the same run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 30 18
+   :widths: 40 30 30
 
    * - figure
-     - value
-     - run
+     - 1.0 GHz
+     - 1.1 GHz
    * - die
      - 187.866 x 134.19 um
-     - release
-   * - static IR drop, ``VDD`` / ``VSS``, typical corner, pins ideal
-     - 1.69% (11.8 mV) / 1.77% (12.4 mV), limit 3%
-     - release (estimate)
-   * - power on the workload, typical corner
-     - 63.1 mW, 53.0 mW of it in the SRAMs
-     - release (estimate)
-   * - ``clk`` insertion in the models, at 40 ps input transition, SS / FF
-     - 219.4 to 259.5 ps / 130.9 to 156.3 ps
-     - release, Liberty tables
-   * - ``hclk`` insertion in the models, at 40 ps input transition, SS / FF
-     - 131.5 to 150.5 ps / 79.1 to 89.1 ps
-     - release, Liberty tables
-   * - register arrival behind a ``BUFx2`` driver, models, midpoint of earliest and
-       latest, ``clk`` SS / FF
-     - 267.2 / 153.0 ps
-     - views check
+     - the same
+   * - static IR drop, ``VDD`` / ``VSS``, typical corner, pins ideal (estimate)
+     - 1.71% (12.0 mV) / 1.79% (12.6 mV)
+     - 1.88% (13.1 mV) / 1.97% (13.8 mV)
+   * - power on the workload, typical corner (estimate)
+     - 62.9 mW, 53.0 mW of it in the SRAMs
+     - 69.3 mW, 58.2 mW of it in the SRAMs
+   * - ``clk`` register arrival in the models behind a ``BUFx2`` driver, SS / FF
+     - 250.2 to 291.5 ps / 143.6 to 168.4 ps
+     - 252.7 to 293.5 ps / 142.1 to 170.8 ps
+   * - ``hclk`` register arrival in the models, SS / FF
+     - 159.7 to 182.3 ps / 88.0 to 99.6 ps
+     - 162.6 to 180.4 ps / 89.4 to 103.1 ps
    * - mean register arrival in sign-off, ``clk`` SS / FF
-     - 269.3 / 154.0 ps
-     - release
-   * - register arrival, models, midpoint, ``hclk`` SS / FF
-     - 168.6 / 93.4 ps
-     - views check
+     - 272.3 / 156.2 ps
+     - 273.8 / 157.0 ps
    * - mean register arrival in sign-off, ``hclk`` SS / FF
-     - 169.4 / 93.0 ps
-     - release
-   * - latest ``clk`` insertion with SRAM clock pins, SS
-     - 303.3 ps, limit 350
-     - clock report on the release build
-   * - skew among all ``clk`` sinks with SRAM pins, SS
-     - 22.5 ps, limit 80 (sign-off, flops only: 22.3 ps)
-     - the same, and release
-   * - port registers from the mean arrival, SS
-     - 9.9 ps (``clk``), 2.6 ps (``hclk``)
-     - release
-   * - ``coef_ready`` output setup at SS, sign-off / models
-     - 168.3 / 172.2 ps
-     - release / views check
-   * - ``hrdata[26]`` output hold at FF, sign-off / models
-     - 54.5 / 55.0 ps
-     - release / views check
+     - 171.0 / 93.9 ps
+     - 171.7 / 94.9 ps
+   * - latest ``clk`` insertion with SRAM clock pins, SS, limit 350 ps
+     - 306.3 ps
+     - 308.5 ps
+   * - skew among all ``clk`` sinks with SRAM pins, SS, limit 80 ps
+     - 22.8 ps (sign-off, flops only: 22.4 ps)
+     - 21.2 ps (21.0 ps)
+   * - farthest port register from the mean arrival, SS, ``clk`` / ``hclk``
+     - +8.8 / +4.6 ps
+     - -11.2 / +4.5 ps
+   * - outputs compared with sign-off, sign-off / models
+     - ``la_ready`` setup 175.1 / 172.4 ps, ``rq_channel[1]`` hold 52.7 / 51.9 ps
+     - ``coef_ready`` setup 165.1 / 160.8 ps, ``hrdata[20]`` hold 56.5 / 57.0 ps
    * - ``hresetn`` removal at FF, sign-off / models (a bound)
-     - 18.2 / 28.1 ps
-     - release / views check
+     - 19.2 / 28.8 ps
+     - 16.9 / 24.2 ps
    * - ports counted from the clock pins instead of the register arrival
-     - setup -95.0 ps (``coef_ready``) at SS, hold -117.7 ps (``scan_in[9]``) at FF
-     - views check
+     - setup -90.1 ps (``la_ready``) at SS, hold -121.6 ps (``scan_in[4]``) at FF
+     - setup -107.5 ps (``md_valid``) at SS, hold -122.4 ps (``blk_satd[2]``) at FF
 
 .. list-table:: Slack at the ports through the models, in ps (views check)
    :header-rows: 1
@@ -395,65 +481,91 @@ same ``make signoff``, ``make views`` wrote the set from that routed database, a
    * - group
      - edge
      - budget
-     - setup at SS
-     - hold at FF
+     - 1.0 GHz setup at SS
+     - 1.0 GHz hold at FF
+     - 1.1 GHz setup at SS
+     - 1.1 GHz hold at FF
    * - coefficients
      - west
      - 450
-     - 115.8 (``coef_valid``)
-     - 42.8 (``coef_data[86]``)
+     - 111.6 (``coef_valid``)
+     - 46.3 (``coef_data[127]``)
+     - 78.0 (``coef_valid``)
+     - 37.6 (``coef_data[115]``)
    * - descriptors
      - west
      - 450
-     - 81.4 (``blk_row[1]``)
-     - 44.8 (``blk_hdr_bits[10]``)
+     - 89.5 (``blk_row[5]``)
+     - 38.5 (``blk_satd[16]``)
+     - 70.7 (``blk_row[5]``)
+     - 34.1 (``blk_satd[2]``)
    * - ``coef_ready``
      - west
      - 400
-     - 172.2
-     - 110.7
+     - 208.1
+     - 122.4
+     - 167.0
+     - 101.9
    * - lookahead
      - north
      - 550
-     - 133.0 (``la_valid``)
-     - 42.0 (``la_data[25]``)
+     - 156.9 (``la_data[49]``)
+     - 49.8 (``la_data[33]``)
+     - 83.2 (``la_valid``)
+     - 41.3 (``la_data[12]``)
    * - ``la_ready``
      - north
      - 400
-     - 242.2
-     - 120.0
+     - 180.7
+     - 128.7
+     - 174.7
+     - 66.5
    * - decisions
      - east
      - 400
-     - 288.6 (``md_valid``)
-     - 70.3 (``md_cost[28]``)
+     - 315.7 (``md_valid``)
+     - 65.8 (``md_cost[30]``)
+     - 165.6 (``md_valid``)
+     - 65.3 (``md_cost[28]``)
    * - row QP
      - east
      - 400
-     - 328.2 (``rq_row[4]``)
-     - 66.7 (``rq_qp[2]``)
+     - 325.2 (``rq_valid``)
+     - 48.8 (``rq_channel[1]``)
+     - 252.3 (``rq_row[4]``)
+     - 54.0 (``rq_row[1]``)
    * - AHB-Lite inputs
      - south
      - 1000
-     - 582.2 (``hsize[1]``)
-     - 28.1 (``hresetn``)
+     - 586.2 (``hsize[2]``)
+     - 25.8 (``hwdata[1]``)
+     - 600.5 (``hsize[1]``)
+     - 24.2 (``hresetn``)
    * - AHB-Lite outputs
      - south
      - 1000
-     - 635.7 (``hreadyout``)
-     - 54.6 (``hrdata[27]``)
+     - 596.9 (``hreadyout``)
+     - 53.0 (``hrdata[16]``)
+     - 677.8 (``hreadyout``)
+     - 56.0 (``hrdata[20]``)
    * - scan inputs
      - south
-     - 400
-     - 268.4 (``scan_in[15]``)
-     - 35.3 (``scan_in[9]``)
+     - 400 / 363.6
+     - 312.3 (``scan_in[1]``)
+     - 34.4 (``scan_in[4]``)
+     - 268.9 (``scan_in[7]``)
+     - 35.4 (``scan_in[3]``)
    * - scan outputs
      - south
-     - 400
-     - 261.5 (``scan_out[11]``)
-     - 57.2 (``scan_out[1]``)
+     - 400 / 363.6
+     - 268.4 (``scan_out[15]``)
+     - 57.0 (``scan_out[0]``)
+     - 218.7 (``scan_out[15]``)
+     - 57.8 (``scan_out[0]``)
    * - ``rst_n``
      - south
-     - bound 1000
-     - 958.0 (overstated, see *Ports and timing*)
+     - bound 1000 / 909
+     - 968.6 (overstated, see *Ports and timing*)
+     -
+     - 872.8 (overstated)
      -
