@@ -108,3 +108,23 @@ built. Area is standard-cell area in um2, macros excluded.
      - 0
      - 0
      - 10859
+   * - :doc:`11_release_1_1_closure`
+     - not kept (see the record)
+     - both grades from a clean checkout to GDS, whole sign-off with --record: SIGNOFF PASS
+       at both; the views check mended after it failed on la_ready at 1.0 GHz
+     - +29.5 / +17.7
+     - 0
+     - +12.7 / +13.2
+     - 0
+     - 0
+     - 10647 / 10813
+   * - :doc:`12_release_1_1`
+     - 3615c5c
+     - both grades from a clean checkout, views and their check, sign-off with the release
+       bars: SIGNOFF PASS at both, 14 of 14 own checks
+     - +29.5 / +17.7
+     - 0
+     - +12.7 / +13.2
+     - 0
+     - 0
+     - 10647 / 10813
