@@ -78,3 +78,10 @@ only in documents, is given in the README.
 The views of each grade are those that ``make views`` wrote in that run, in
 ``build/flow/pnr/final`` and ``build/grade_1100/flow/pnr/final``. The SRAMs' views stay
 typical-only, so the power, the drop and every path through an SRAM are estimates.
+
+``make sram-checks`` on the release build gave, at FF on the 1.0 GHz grade, the lines
+of run record *Release 1.1 closure* (the row SRAM's ``addr_in[0]`` hold 24.08 ps as
+constrained and 29.08 ps without the check derate; a histogram SRAM's ``raddr_in[0]``
+setup 765.75 and 770.75 ps). At both grades and both corners each check moves by 5 ps in
+its pessimistic direction; at FF on the 1.1 GHz grade the same hold reads 33.87 and
+38.87 ps.
