@@ -268,14 +268,19 @@ Lookahead record
 A record is taken into a one-entry input register when ``la_valid`` and ``la_ready`` are
 high at an edge. ``la_ready`` is the inverse of that register's occupancy, ANDed with the
 inverse of the core reset. From the register the record is written to its entry of the
-row SRAM when that entry is free and the row search is not using the SRAM. The entry is
-``row[7:0]`` in one-channel mode and ``{channel, row[5:0]}`` in four-channel mode, so the
-store is a ring of 256 rows, or four rings of 64. A record that waits for its entry holds
-back every later record, of every channel. The source can therefore run up to a ring
-ahead of the rows being searched, and no further. In one-channel mode that is 255 rows,
-because a record 256 rows ahead carries the open row's number and is stale. In four-channel mode it must also send
-the records in the order in which the rows will be searched, since a record waiting for
-one channel's entry stops the records of the others.
+row SRAM when that entry is free and the row search is not using the SRAM, unless it is
+late (see below). The entry is ``row[7:0]`` in one-channel mode and
+``{channel, row[5:0]}`` in four-channel mode, so the store is a ring of 256 rows, or
+four rings of 64. A record that waits for its entry holds back every later record, of
+every channel.
+
+In one-channel mode the source can run up to 127 rows ahead of the open row. A record 128
+to 255 rows ahead reads as 128 to 1 rows behind it and is late. It is taken and dropped,
+not held back by ``la_ready``, so the source must count its own lead. Release 1.1 kept
+such a record and allowed a lead of 255 rows. In four-channel mode the source can run up
+to a ring of 64 rows ahead of the rows being searched, as in release 1.1. It must also
+send the records in the order in which the rows will be searched, since a record waiting
+for one channel's entry stops the records of the others.
 
 The row search of row ``r`` of channel ``c`` looks up row ``r+1`` of ``c``:
 
@@ -290,20 +295,77 @@ The row search of row ``r`` of channel ``c`` looks up row ``r+1`` of ``c``:
 * otherwise the record ``DEFAULT_TARGET``, ``DEFAULT_RATIO`` is used and
   ``STATUS.la_missing`` is set. A valid entry that holds another row is left as it is.
 
-A record for a row whose QP is already set is taken and dropped, and ``STATUS.la_stale``
-is set. These are the channel's last opened row, and the row after it once the open row's
-search has looked it up. The rule is applied to the record in the input register in every
-cycle, so a record that waits there can become stale. When the first row of a channel
-opens after a core reset or a channel mode write, the entry of that row is freed without
-a flag, because no search consumes it. If that row's record is still in the input
-register then, or arrives later, it is stale.
+Once a channel has opened a row, each record of that channel is judged by its distance
+from the channel's open row, ``d = (row - open row) mod 256``, taken on the full 8-bit
+row number in both modes. The open row is the channel's last opened row, as the store
+holds it. A late record is taken and dropped, and ``STATUS.la_stale`` is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - ``d``
+     - record
+   * - 0
+     - late, because the open row already has its QP
+   * - 1
+     - kept until the open row's search has looked this row up, late after that
+   * - 2 to 127
+     - kept
+   * - 128 to 255
+     - late, because the row lies 1 to 128 rows behind the open row
+
+Release 1.1 dropped only ``d = 0``, and ``d = 1`` after the lookup. It kept a record two
+or more rows late as one up to a ring early, and used it 256 rows later.
+
+The rule is applied to the record in the input register in every cycle, so a record that
+waits there can become late as rows open. Before a channel's first row opens after a core
+reset or a channel mode write, records of that channel are kept whatever their row. When
+the first row opens, the entry of that row is freed without a flag, because no search
+consumes it. If that row's record is still in the input register then, or arrives later,
+it is late.
+
+The store's open row changes two edges after the edge at which the row's first beat is
+taken, and the window of kept rows moves with it. Intake asserts the row's opening to the
+store in the second cycle after that edge, and the store's row register takes it at the
+end of that cycle. So a record taken at the same edge as the first beat of row ``r``, or
+one cycle later, is first judged against the channel's previous row, and a record taken
+two or more cycles later against row ``r``. With a channel's rows in sequence, only the
+record of row ``r + 127`` has a different outcome on the two sides of that edge. Counting
+from edge 0, at which the first beat of row ``r`` is taken:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - record of row ``r + 127`` taken at
+     - judged against
+     - outcome
+   * - edge 0 or 1, or earlier
+     - row ``r - 1``, ``d = 128``
+     - late
+   * - edge 2 or later
+     - row ``r``, ``d = 127``
+     - kept
+
+A first beat that ends the open row by rule 2 waits in intake until the banks are clear.
+Its row then opens as if the beat had been taken one edge before the first edge at which
+``coef_ready`` is high again, so the store's open row changes at the edge after that
+first edge.
 
 Rows of a channel must be numbered without gaps. An entry of a row number that the
 channel skips is never looked up, so it stays valid until a core reset or a channel mode
-write, and a record waiting for it stops the stream.
+write, and a record waiting for it stops the stream. The same holds for the row after a
+discarded row that is not sent again, since no search looks that row up. Both remain
+obligations of the source, as in release 1.1.
 
-Row numbers are modulo 256, so a record more than one row late reads as up to a ring
-early. Sources must deliver each record before the row search of the row ahead of it.
+Row numbers are modulo 256, so the store cannot tell a record 128 rows late from one 128
+rows ahead, and takes it as late. A record that comes after the search of the row before
+it is therefore dropped with ``STATUS.la_stale`` while its row is no more than 128 rows
+behind the open row, and that search has used the default record. Release 1.1 flagged
+only a record for the open row or for the row just looked up, and read a record two or
+more rows late as one up to a ring early. Sources must deliver each record before the row
+search of the row ahead of it.
 
 AHB-Lite slave
 --------------
@@ -398,7 +460,7 @@ only, W1C write 1 to clear, P protected.
      - 12 ``la_stale``
      - W1C
      - 0
-     - a record arrived for a row whose QP was set
+     - a late lookahead record was dropped
    * - 0x008
      - ``INIT_QP``
      - 5:0

@@ -204,6 +204,23 @@ After a core reset, and after a write that discards the open row, the row search
 all 128 addresses of the eight banks through the same drain path and writes zero. Intake
 waits for it.
 
+Lookahead store
+^^^^^^^^^^^^^^^
+
+``row_store`` holds one record per row in the row SRAM, at entry ``row[7:0]`` in
+one-channel mode and ``{channel, row[5:0]}`` in four-channel mode, behind a one-entry
+input register. Beside it, each channel keeps the number of its last opened row and
+whether the search has looked up the row after it. In release 1.2, once its channel has
+opened a row, a record is late when its distance ``d = (row - open row) mod 256`` is 0, or
+1 after that lookup, or 128 to 255. A late record is dropped from the input register and
+sets ``STATUS.la_stale``. The distance is an 8-bit subtraction in both modes, so
+one-channel sources can lead by at most 127 rows, and four-channel sources keep a ring of
+64. Release 1.1 dropped only ``d = 0``, and ``d = 1`` after the lookup, so a record two or
+more rows late was kept as one up to a ring early and used 256 rows later, and a
+one-channel source could lead by 255 rows. The open row moves two edges after a row's
+first beat is taken. The interface, *Lookahead record*, gives the rule at the ports with
+that edge.
+
 The histogram lane
 ------------------
 
