@@ -93,6 +93,7 @@ $(PNR_RESULTS)/6_1_fill.odb: $(PNR_RESULTS)/eco1_4_route.odb $(BUILD)/stamps/eco
 # Extraction, the final database, netlist, SPEF and GDS, as the flow's last stage makes them
 $(PNR_RESULTS)/6_final.odb: $(PNR_RESULTS)/6_1_fill.odb $(BUILD)/stamps/eco_final.sha
 	rm -f $(PNR_RESULTS)/6_final.* $(PNR_RESULTS)/6_1_merged.gds
+	cp $(PNR_RESULTS)/6_1_fill.sdc $(PNR_RESULTS)/6_final.sdc
 	$(FINISH_FLOW) $(FLOW_KEEP) do-6_report do-gds
 
 eco-netlist: $(PNR_RESULTS)/eco1_1_netlist.odb
@@ -100,3 +101,22 @@ eco-place: $(PNR_RESULTS)/eco1_2_place.odb
 eco-route: $(PNR_RESULTS)/eco1_4_route.odb
 eco-fill: $(PNR_RESULTS)/6_1_fill.odb
 eco-final: $(PNR_RESULTS)/6_final.odb
+
+# The ECO level's views against its grade's released ones, at ECO=1
+.PHONY: compare-views
+
+compare-views:
+	$(PYTHON) scripts/compare_views.py $(GRADE_BUILD)/flow/pnr/final $(FINAL_DIR)
+
+# The ECO level's routed layout with its new cells marked, at ECO=1, and a copy 800 pixels
+# wide for the run records
+.PHONY: eco-picture
+
+eco-picture: eco-final
+	mkdir -p $(PICTURE_DIR)
+	PICTURE_DEF=$(PNR_RESULTS)/6_final.def PICTURE_PNG=$(PICTURE_DIR)/6_final.png PICTURE_MARK='eco1_*' \
+	  PICTURE_MARK_BOXES=$(PICTURE_DIR)/eco1_cells.txt QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(PICTURE_DIR)/eco1.log 2>&1
+	$(PYTHON) scripts/mark_picture.py $(PICTURE_DIR)/6_final.png $(PICTURE_DIR)/eco1_cells.txt \
+	  $(PICTURE_DIR)/6_final_eco1.png
+	convert $(PICTURE_DIR)/6_final_eco1.png -resize 800x $(PICTURE_DIR)/6_final_eco1_800.png

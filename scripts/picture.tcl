@@ -1,5 +1,5 @@
 # Picture of a layout from its DEF, supplies hidden; clock nets alone with PICTURE_CLOCK,
-# and the cells that match PICTURE_MARK highlighted on the part of the die around them
+# and the boxes of the cells that match PICTURE_MARK written out to be marked
 set platform $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $platform/asap7_tech_1x_201209.lef
 foreach threshold {R L SL} {
@@ -18,32 +18,29 @@ if {[info exists ::env(PICTURE_CLOCK)]} {
     lappend options -display_option $option
   }
 }
-# Marked cells are shown on a part of the die around them, with signal wires hidden
+# Marked cells: the die is drawn over its exact outline, and the cells' boxes in microns go
+# to PICTURE_MARK_BOXES for the marks to be drawn on it
 set resolution 0.1
 if {[info exists ::env(PICTURE_MARK)]} {
-  lappend options -display_option {Nets/Signal false}
-  select -type Inst -name $::env(PICTURE_MARK) -highlight 0
   set block [ord::get_db_block]
-  set unit [$block getDbUnitsPerMicron]
-  set box {}
+  set unit [expr {double([$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  set area [list [expr {[$die xMin] / $unit}] [expr {[$die yMin] / $unit}] \
+                 [expr {[$die xMax] / $unit}] [expr {[$die yMax] / $unit}]]
+  lappend options -area $area
+  set boxes [open $::env(PICTURE_MARK_BOXES) w]
+  puts $boxes "area $area $resolution"
+  set count 0
   foreach inst [$block getInsts] {
     if {[string match $::env(PICTURE_MARK) [$inst getName]]} {
-      set cell [$inst getBBox]
-      if {$box eq ""} {
-        set box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
-      }
-      lassign $box left bottom right top
-      set box [list [expr {min($left, [$cell xMin])}] [expr {min($bottom, [$cell yMin])}] \
-                   [expr {max($right, [$cell xMax])}] [expr {max($top, [$cell yMax])}]]
+      set box [$inst getBBox]
+      puts $boxes "cell [expr {[$box xMin] / $unit}] [expr {[$box yMin] / $unit}] [expr {[$box xMax] / $unit}] [expr {[$box yMax] / $unit}]"
+      incr count
     }
   }
-  if {$box eq ""} {
+  close $boxes
+  if {$count == 0} {
     error "no cell matches $::env(PICTURE_MARK)"
   }
-  set margin [expr {10 * $unit}]
-  lassign $box left bottom right top
-  lappend options -area [list [expr {($left - $margin) / double($unit)}] [expr {($bottom - $margin) / double($unit)}] \
-                             [expr {($right + $margin) / double($unit)}] [expr {($top + $margin) / double($unit)}]]
-  set resolution 0.04
 }
 save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)

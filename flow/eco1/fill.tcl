@@ -42,7 +42,7 @@ foreach line [split [string trim [read $stream]] \n] {
 close $stream
 puts "ECO 1: $kept fillers kept, [llength $dropped] under new cells: [lsort $dropped]"
 
-filler_placement -prefix eco1_FILLER_ $::env(FILL_CELLS)
+filler_placement -prefix FILLER_eco1_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
