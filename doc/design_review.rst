@@ -373,3 +373,70 @@ release 1.1.
      - sign-off ``exceptions`` and ``slack`` of both grades (run record *Release 1.1
        closure*)
 
+
+Review of the ECO 1 plan
+------------------------
+
+The plan for ECO 1 (specification and interface, *Lookahead record*: late records are
+dropped, release 1.2) was read against the requirements and the released project before
+any change was made. Two findings were serious and three minor, and the plan was fixed
+as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 27 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A late window of 128 rows in one-channel mode and 64 in four-channel mode drops
+       records that the released bench offers and expects to be used. In the one-channel
+       full-ring run, with row 140 open, records 268 to 395 are dropped. In the
+       four-channel ring-of-64 run, records 64 and 65 are dropped, so channel 1's record is
+       taken early and ``la_ready`` stays high. ``la_ready`` depends only on the input
+       register, so a free-running source would lose records without notice.
+     - serious
+     - the late range is ``d`` = 128 to 255 in both modes, so four-channel mode keeps its
+       ring. One-channel reach falls from 255 to 127 rows, stated as a change at the port
+       in the interface and the integration notes, and a record 128 rows ahead is dropped
+       with ``la_stale``.
+     - ``+test=lookahead``, its full-ring part at 127 rows ahead with a record 128 ahead;
+       its ring-of-64 part, unchanged
+   * - E2
+     - Freeing every entry of a channel when a row opens at other than the open row plus
+       one empties the store when a discarded row is sent again (the run that discards
+       row 3 and sends it again). The store has no discard input, so the resent row 3
+       reads as a jump and row 4 takes the default record. With a source 127 rows ahead,
+       one discard would cost up to 127 rows of defaults. Freeing the open row's own entry
+       at every open is unsafe too in four-channel mode, where that entry can hold a
+       record 64 rows ahead.
+     - serious
+     - neither rule is part of the ECO. Rows that skip numbers, and the row after a
+       discarded row that is not sent again, stay source obligations.
+     - ``+test=pairing_reset``, whose discard of row 3 now also checks that row 4 uses its
+       record
+   * - E3
+     - A flush keyed on the open row plus one would also fire on a channel's first row
+       after a reset or a mode write, when the store's row register holds 0 (the run whose
+       first rows are 10 and 20).
+     - minor
+     - moot with E2. The late window applies only once a channel has an open row.
+     - the four-channel run whose first rows are 10 and 20, unchanged
+   * - E4
+     - The store's open row changes two edges after a row's first beat is taken, so a
+       record for row r + 127 taken at that edge or the next is judged against row r - 1
+       and dropped.
+     - minor
+     - the interface gives the edge at which the window moves, and the bench offers
+       records on both sides of it.
+     - ``+test=late_records``, its window-edge part
+   * - E5
+     - The estimate unit at 1.1 GHz is 0.9 ps above its +10 ps bar and lies beside the
+       row store, and incremental routing moves neighbouring nets.
+     - minor
+     - every class of path is read again after the ECO at both grades and must stay above
+       the decision rule's bar. The run record gives the class table before and after.
+     - slack by class on both ECO databases (run record *ECO 1*)

@@ -318,14 +318,21 @@ Lookahead row numbers
 
 Row numbers on ``blk_row``, ``la_data[55:48]`` and ``rq_row`` run modulo 256, and a
 channel's rows must be numbered without gaps. The row store is a ring of 256 rows in
-one-channel mode and four rings of 64 in four-channel mode, so the lookahead source may
-run up to a ring ahead of the rows being searched (255 rows in one-channel mode), and no
-further. The record of row r + 1 must be taken at the latest 15 cycles after the last
-beat of row r, when the row search of row r looks it up. If row r ends by rule 2, the
-limit is 14 cycles after the first beat of the next row is taken. Because of the wrap, a record
-more than one row late reads as the record of a row up to a ring ahead, and waits in its
-entry to be used for that row. In four-channel mode the source also sends records in
-the order in which the rows will be searched (the interface, *Lookahead record*).
+one-channel mode and four rings of 64 in four-channel mode. From release 1.2 on, a record
+is judged by its distance ``d = (record row - open row) mod 256`` from its channel's open
+row: with ``d`` from 128 to 255 it is late, is dropped and sets ``STATUS.la_stale``, as a
+record for the open row always was. So the lookahead source may run up to 127 rows ahead
+in one-channel mode (about two 8Kp60 frames of 68 CTU rows) and up to a ring of 64 in
+four-channel mode, and no further. A one-channel source must count its own lead, because
+a record 128 to 255 rows ahead is dropped and not held back. Release 1.1 allowed 255 rows
+in one-channel mode, and kept a record two or more rows late as the record of a row up to
+a ring ahead, to be used 256 rows later. The record of row r + 1 must be taken at the
+latest 15 cycles after the last beat of row r, when the row search of row r looks it up.
+If row r ends by rule 2, the limit is 14 cycles after the first beat of the next row is
+taken. The window moves two clock edges after a row's first beat is taken (the interface,
+*Lookahead record*). In four-channel mode the source also sends records in the order in
+which the rows will be searched. Rows that skip numbers, and the row after a discarded
+row that is not sent again, remain the source's to avoid.
 
 Speed grades
 ------------
@@ -410,6 +417,41 @@ and hold at FF moved as follows (ps, release 1.0 then release 1.1):
 passes a delay cell that repair placed (``HB1xp67``, 105 ps at SS), but it keeps 180.7 ps.
 Through the models every port meets its budget at both grades, with at least 70 ps of
 setup and 24 ps of hold.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 1 made on each grade's routed layout (levels
+``rcmd_eco1`` and ``rcmd_1100_eco1``). Its views are written into ``eco1/flow/pnr/final``
+inside each grade's build folder (``make views ECO=1``, with ``GRADE=1100`` for the
+faster grade). For an integrator, two things change, both at the lookahead port: a record
+up to 128 rows behind its channel's open row is dropped with ``STATUS.la_stale`` instead
+of being kept for a later ring, and the one-channel source's reach falls to 127 rows
+(*Lookahead row numbers*). The registers, decisions, row QPs and the workload's rate do not
+change.
+
+The abstract of each ECO level is release 1.1's file byte for byte, so the floorplan
+and the pins stay. The Liberty models were compared pin by pin with release 1.1's
+(``make compare-views ECO=1``), and the timing of a few lookahead pins moved, by less
+than 2.2 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - SS
+     - FF
+   * - 1.0 GHz
+     - ``la_data[25]`` 0.6 ps
+     - none over 0.5 ps
+   * - 1.1 GHz
+     - ``la_ready`` 2.2 ps, ``la_valid`` 1.7 ps, ``la_data[0]`` 0.6 ps
+     - ``clk`` 0.8 ps, ``la_valid`` 0.8 ps, ``la_ready`` (a table with other
+       breakpoints)
+
+The moves come from the incremental routing of the nets that the ECO touched, which lie
+beside the lookahead register. The netlist, SPEF, GDS and constraints of an ECO level
+replace those of its grade together.
 
 Estimates
 ---------
