@@ -43,8 +43,13 @@ ECO_STAGE = $(FINISH_FLOW) $(FLOW_KEEP) run
 
 .PHONY: eco-base eco-netlist eco-place eco-route eco-fill eco-final
 
+# The start must be release 1.1's final database byte for byte. eco/release_1_1.sha256
+# holds the digests of the release run's build (run record Release 1.1).
+ECO_BASE_DIGESTS ?= eco/release_1_1.sha256
+
 eco-base:
 	$(MAKE) --no-print-directory ECO= BUILD=$(GRADE_BUILD) final
+	grep " $(BASE_RESULTS)/6_final.odb$$" $(ECO_BASE_DIGESTS) | sha256sum --check --strict
 
 define eco_stamp
 $(BUILD)/stamps/eco_$(1).sha: FORCE
