@@ -93,3 +93,9 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 180
+
+# The late-record runs fail on the released row store
+[[fault]]
+patch = "eco/faults/released_row_store.patch"
+build = "make eco-src"
+fails = "bench"
