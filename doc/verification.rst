@@ -159,6 +159,54 @@ These survive, and no test that we could write from the ports reaches them:
 * a done flag of the row search set at the start of the drain: the result is always
   ready about 20 cycles before the drain would end.
 
+ECO 1 (release 1.2)
+-------------------
+
+The released model, bench and cases stay as they are. The patches in ``eco/`` change the
+row store's rule for late lookahead records, the model and the bench's scoreboard with
+it, and ``make eco-src`` applies them to a copy in ``build/eco1_src``, where the patched
+model writes the cases again. They come out equal to the released ones (``make
+eco-cases-check``), since no case offers a record more than two rows ahead of its row.
+The patched model has five more hand-worked tests (``make eco-model-test``, 25 passed):
+records for rows r - 1, r - 2 and r - 128 dropped and r + 2 and r + 127 used, a
+one-channel record 128 rows ahead dropped, the same for each channel in four-channel mode,
+and records kept until a channel's first row, one of them judged again when that row
+opens. Four of the five fail on the released model; the test of r + 2 and r + 127 passes
+there, as it should.
+
+The patched bench reads its case files from ``+cases_dir`` and adds one run,
+``late_records``. The ECO levels' design descriptions list twelve runs, the bench's
+limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what changes
+   * - ``late_records``
+     - one-channel mode with row 200 open: records for rows 199, 198 and 72 (255, 254
+       and 128 ahead) dropped with ``la_stale``, and 202 and 327 (2 and 127 ahead) kept;
+       255 rows run with the source 127 ahead, and rows 328, 454 and 455 use their own
+       records, not the late ones; records for row plus 127 offered from one edge before
+       to three after the window moves, dropped up to one edge after a row's first beat
+       and kept from two on; four-channel mode with row 100 of a channel open, row 99
+       dropped and the four channels' records carried through rows 163, 227 and 291 with
+       none missing; the same late and kept distances for a channel; a ring of 64 where
+       the record 127 ahead waits for the lookup of its entry
+   * - ``lookahead``
+     - the full-ring part runs 127 rows ahead, not 255, and adds a record 128 rows ahead
+       that is dropped with ``la_stale`` (E1); a row that ends by rule 2 takes its
+       lookahead record 14 cycles after the beat that ends it and misses it at 15, as the
+       interface gives
+   * - ``pairing_reset``
+     - after row 3 is discarded and sent again, row 4 uses its record (E2)
+
+Every other run is the released one, the four-channel ring of 64 and the run whose first
+rows are 10 and 20 among them (E1, E3). The workload still gives 7.9936 coefficients a
+cycle and 120 cycles of row-QP latency, and all twelve runs take 38.9 s of simulation.
+The sign-off configurations of the ECO levels plant the released row store in a copy
+(``eco/faults/released_row_store.patch``) and require the bench to fail there.
+
 Own checks
 ----------
 

@@ -128,3 +128,14 @@ built. Area is standard-cell area in um2, macros excluded.
      - 0
      - 0
      - 10647 / 10813
+   * - :doc:`13_eco1`
+     - 7881719
+     - ECO 1 on both grades' released layouts to GDS and views; frozen, equiv, rtl, slack
+       and electrical checks: a borrow chain on the selected open row missed setup by
+       98 ps, a term for each channel met it
+     - +29.5 / +17.7
+     - 0
+     - +12.7 / +13.2
+     - 0
+     - 0
+     - 10660 / 10826
