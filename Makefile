@@ -117,7 +117,8 @@ ci:
 # those that LEVELS names (base, eco1; ECO=1 alone gives eco1). Both grades' layouts run
 # side by side with half the threads each, the ECO after its grade's released layout, and
 # the sign-off runs one after the other, since a whole run takes most of the memory. The
-# last line counts every level's checks.
+# patched copy that both grades' ECOs read is made first, before they start. The last line
+# counts every level's checks.
 SIGNOFF_STEPS = signoff-run check-views clock-report cell-mix loop-report-final scan-sim xcheck
 LEVELS ?= $(if $(ECO),eco1,base eco1)
 
@@ -131,6 +132,7 @@ LAYOUT_THREADS = $(if $(word 2,$(SIGNOFF_GRADES)),$$(( ($(THREADS) + 1) / 2 )),$
 
 signoff:
 	@mkdir -p build; \
+	case " $(LEVELS) " in *" eco1 "*) $(MAKE) --no-print-directory eco-src || exit 1;; esac; \
 	pids=; \
 	for grade in $(SIGNOFF_GRADES); do \
 	  ( for level in $(LEVELS); do \
