@@ -187,12 +187,14 @@ limit:
      - one-channel mode with row 200 open: records for rows 199, 198 and 72 (255, 254
        and 128 ahead) dropped with ``la_stale``, and 202 and 327 (2 and 127 ahead) kept;
        255 rows run with the source 127 ahead, and rows 328, 454 and 455 use their own
-       records, not the late ones; records for row plus 127 offered from one edge before
-       to three after the window moves, dropped up to one edge after a row's first beat
-       and kept from two on; four-channel mode with row 100 of a channel open, row 99
-       dropped and the four channels' records carried through rows 163, 227 and 291 with
-       none missing; the same late and kept distances for a channel; a ring of 64 where
-       the record 127 ahead waits for the lookup of its entry
+       records, not the late ones; the window's edge, with records for the row plus 127
+       offered from one edge before to three after it, dropped up to one edge after a
+       row's first beat and kept from two on, and for rows that open by rule 2 dropped up
+       to the edge at which ``coef_ready`` returns and kept from the next; four-channel
+       mode with row 100 of channel 2 open, row 99 dropped and the four channels'
+       records carried through rows 163, 227 and 291 with none missing; channel 1 with
+       the same late and kept distances, where the record 127 ahead is kept in the entry
+       of row 96, which takes the default record, and is used by row 160
    * - ``lookahead``
      - the full-ring part runs 127 rows ahead, not 255, and adds a record 128 rows ahead
        that is dropped with ``la_stale`` (E1); a row that ends by rule 2 takes its
@@ -203,9 +205,26 @@ limit:
 
 Every other run is the released one, the four-channel ring of 64 and the run whose first
 rows are 10 and 20 among them (E1, E3). The workload still gives 7.9936 coefficients a
-cycle and 120 cycles of row-QP latency, and all twelve runs take 38.9 s of simulation.
-The sign-off configurations of the ECO levels plant the released row store in a copy
-(``eco/faults/released_row_store.patch``) and require the bench to fail there.
+cycle and 120 cycles of row-QP latency. All twelve runs took 38.5 s of simulation in the
+sign-off's bench check on a quiet machine, against 37.9 s for the released eleven under
+the same load, and up to 50 s with other jobs running.
+On the released row store the new and changed checks fail as they should:
+``late_records`` with 59 failures, the first ``record for row 199 of channel 0, 255 rows
+ahead of open row 200: kept, expected dropped with la_stale``, and ``lookahead`` with 4,
+the first ``record 128 rows ahead of open row 140 not dropped with la_stale``. The
+sign-off configurations of the ECO levels plant the released row store in a copy
+(``eco/faults/released_row_store.patch``) and require the bench to fail there, which it
+did. ``pairing_reset`` passes on the released row store, since E2 concerns a flush that
+the ECO left out. It fails on a copy that clears a channel's valid bits when a row opens
+out of sequence (``row 4 did not use its record after row 3 was sent again``). A copy
+whose window moves one edge early, and one whose rule-2 lookup comes a cycle late, fail
+the window-edge and rule-2 checks.
+
+The scoreboard judges a held record again only at a channel's first row and after each
+lookup, where the store judges it every cycle. The two agree for sources that number rows
+without gaps, and no run has a gap. The released check of the rule-1 lookup deadline
+finds the deadline by search and does not compare it with the interface's 15 cycles; the
+rule-2 check does.
 
 Own checks
 ----------

@@ -8,7 +8,7 @@
    int unsigned seed;
  
    // hready is the hreadyout of the slave whose data phase is on the bus. Until a test adds
-@@ -185,6 +186,10 @@
+@@ -185,6 +186,13 @@
    longint last_beat_cycle;
    longint offer_cycle;
    longint row_end_cycles [$];
@@ -16,10 +16,13 @@
 +  longint row_last_beat_cycle;
 +  longint open_gap;
 +  longint break_beat_cycle;
++  bit restart_pending;
++  longint restart_cycle;
++  longint restart_gap;
    longint records_taken;
    bit ready_check;
    bit ready_window;
-@@ -211,6 +216,7 @@
+@@ -211,6 +219,7 @@
    bit stream_advance;
    int beats_waiting;
    int beat_ended;
@@ -27,10 +30,15 @@
  
    always @(posedge clk) begin
      beat_taken = coef_valid === 1'b1 && coef_ready === 1'b1;
-@@ -222,12 +228,18 @@
+@@ -222,12 +231,24 @@
        if (rst_n !== 1'b1) begin
          report::fail("a beat was taken while rst_n is low");
        end
++      if (restart_pending) begin
++        restart_cycle = cycle;
++        restart_gap = cycle - break_beat_cycle;
++        restart_pending = 0;
++      end
 +      rows_opened_before = model.rows_opened;
        beat_ended = model.take_beat(bus_beat);
        if (beats_taken == 0) begin
@@ -43,10 +51,11 @@
        if (beat_ended == 2) begin
          longint end_cycle;
 +        break_beat_cycle = cycle;
++        restart_pending = 1;
          end_cycle = (offer_cycle - 1 > last_beat_cycle) ? offer_cycle - 1 : last_beat_cycle;
          row_end_cycles.push_back(end_cycle);
        end
-@@ -235,6 +247,7 @@
+@@ -235,6 +256,7 @@
        last_beat_cycle = cycle;
        if (beat_ended == 1) begin
          row_end_cycles.push_back(cycle);
@@ -54,7 +63,7 @@
        end
        if (beat_ended != 0) begin
          ready_window = 1;
-@@ -295,6 +308,8 @@
+@@ -295,6 +317,8 @@
    longint floating_record_cycle;
    bit floating_record_taken;
    int stale_drops;
@@ -63,7 +72,7 @@
  
    bit record_taken;
    bit record_advance;
-@@ -309,6 +324,9 @@
+@@ -309,6 +333,9 @@
        if (rst_n !== 1'b1) begin
          report::fail("a record was taken while rst_n is low");
        end
@@ -73,7 +82,7 @@
        if (bus_record_floating) begin
          floating_record_taken = 1;
          floating_record_cycle = cycle;
-@@ -341,6 +359,7 @@
+@@ -341,6 +368,7 @@
            bus_record_floating = record_item.floating;
            la_data <= record_item.data;
            la_valid <= 1'b1;
@@ -81,7 +90,7 @@
          end else begin
            la_valid <= 1'b0;
          end
-@@ -361,6 +380,7 @@
+@@ -361,6 +389,7 @@
    bit alternative_seen;
    row_qp_t alternative_result;
    logic [5:0] alternative_qp_seen;
@@ -89,7 +98,7 @@
  
    always @(posedge clk) begin
      if (outputs_checked && rst_n === 1'b1) begin
-@@ -416,6 +436,8 @@
+@@ -416,6 +445,8 @@
      row_qps_seen++;
      if ($isunknown({rq_qp, rq_channel, rq_row})) begin
        report::fail("rq_* unknown with rq_valid");
@@ -98,7 +107,7 @@
      end
      if (row_end_cycles.size() == 0) begin
        report::fail("rq_valid with no row ended");
-@@ -456,6 +478,9 @@
+@@ -456,6 +487,9 @@
        alternative_result = wanted;
        alternative_qp_seen = rq_qp;
        alternative_seen = 1;
@@ -108,7 +117,7 @@
        wanted.qp = rq_qp;
      end
      if ({rq_qp, rq_channel, rq_row} !== {wanted.qp, wanted.channel, wanted.row}) begin
-@@ -1108,7 +1133,7 @@
+@@ -1108,7 +1142,7 @@
      @(posedge clk);
      wait_ready();
  
@@ -117,7 +126,7 @@
      fd = $fopen(path, "r");
      if (fd == 0) begin
        report::fail({"cannot open ", path});
-@@ -1119,7 +1144,7 @@
+@@ -1119,7 +1153,7 @@
      end
      $fclose(fd);
  
@@ -126,7 +135,7 @@
      fd = $fopen(path, "r");
      if (fd == 0) begin
        report::fail({"cannot open ", path});
-@@ -1142,7 +1167,7 @@
+@@ -1142,7 +1176,7 @@
      end
      $fclose(fd);
  
@@ -135,7 +144,7 @@
      fd = $fopen(path, "r");
      if (fd == 0) begin
        report::fail({"cannot open ", path});
-@@ -1165,7 +1190,7 @@
+@@ -1165,7 +1199,7 @@
      end
      $fclose(fd);
  
@@ -144,7 +153,7 @@
      fd = $fopen(path, "r");
      if (fd == 0) begin
        report::fail({"cannot open ", path});
-@@ -1177,7 +1202,7 @@
+@@ -1177,7 +1211,7 @@
      end
      $fclose(fd);
  
@@ -153,7 +162,7 @@
      fd = $fopen(path, "r");
      if (fd == 0) begin
        report::fail({"cannot open ", path});
-@@ -1194,7 +1219,7 @@
+@@ -1194,7 +1228,7 @@
      end
      $fclose(fd);
  
@@ -162,7 +171,7 @@
      fd = $fopen(path, "r");
      if (fd == 0) begin
        report::fail({"cannot open ", path});
-@@ -1352,36 +1377,54 @@
+@@ -1352,36 +1386,54 @@
      string outcome;
      logic [31:0] status;
      bit error;
@@ -231,7 +240,7 @@
  
      // A record offered d cycles after the row's last beat: used or reported missing
      reg_write(ADDR_CTRL, 32'd0);
-@@ -1460,6 +1503,7 @@
+@@ -1460,6 +1512,7 @@
                       first_miss - 1));
      end
      model.la_stale = 0;
@@ -239,7 +248,7 @@
  
      // A missing record, then a stale one for the open row
      reg_write(ADDR_CTRL, 32'd0);
-@@ -1549,6 +1593,74 @@
+@@ -1549,6 +1602,74 @@
      end
    endtask
  
@@ -314,7 +323,7 @@
    // Forwarding: bins hit at distances 1 to 5
  
    task automatic test_forwarding();
-@@ -2300,6 +2412,7 @@
+@@ -2300,6 +2421,7 @@
    task automatic test_pairing_reset();
      logic [31:0] status;
      bit error;
@@ -322,7 +331,7 @@
  
      configure(32'h0100_0000, 32'h0000_4000, 32'h0000_4000);
      for (int r = 1; r <= 6; r++) begin
-@@ -2328,7 +2441,8 @@
+@@ -2328,7 +2450,8 @@
      stim.push_pair(2'd0, 0, 2, 1);
      finish_stream("lost last pair");
  
@@ -332,7 +341,7 @@
      reg_write(ADDR_CTRL, 32'd1);
      stim.push_pair(2'd2, 0, 3, 0);
      stim.push_block(stim.descriptor(0, 2'd2, 0, 3, 0));
-@@ -2337,9 +2451,17 @@
+@@ -2337,9 +2460,17 @@
      wait_idle();
      write_threshold(10, {16'd0, realistic_threshold(10) + 16'd1});
      reg_write(ADDR_CTRL, 32'd1);
@@ -350,7 +359,7 @@
  
      // Four channels: a row ended by the next channel's first beat
      reg_write(ADDR_CTRL, 32'd0);
-@@ -2374,6 +2496,387 @@
+@@ -2374,6 +2505,431 @@
      stim.stall_percent = 0;
    endtask
  
@@ -473,8 +482,10 @@
 +  endtask
 +
 +  // A record for the row after the open one plus 127 is judged against the open row until
-+  // the store opens the next row, two edges after its first beat is taken
-+  task automatic judge_window_edge(logic [63:0] record, inout int last_dropped, inout int first_kept);
++  // the store opens the next row. Its offset counts edges from the given edge, and it is
++  // late below the given offset.
++  task automatic judge_window_edge(logic [63:0] record, longint from_cycle, int kept_from,
++                                   inout int last_dropped, inout int first_kept);
 +    logic [31:0] status;
 +    bit error;
 +    int cycles;
@@ -492,17 +503,18 @@
 +      report::fail($sformatf("record for row %0d at the window's edge not taken", record[55:48]));
 +      return;
 +    end
-+    offset = int'(floating_record_cycle - row_first_beat_cycle);
++    offset = int'(floating_record_cycle - from_cycle);
 +    wait_cycles(4);
 +    reg_read(ADDR_STATUS, status, error);
 +    dropped = status[STATUS_LA_STALE];
 +    seen = dropped ? "dropped with la_stale" : "kept";
-+    wanted = (offset < 2) ? "dropped with la_stale" : "kept";
-+    if (dropped != (offset < 2)) begin
-+      report::fail($sformatf("record for row %0d taken %0d edges after the first beat of row %0d: %s, expected %s",
-+                     record[55:48], offset, model.row_number, seen, wanted));
++    wanted = (offset < kept_from) ? "dropped with la_stale" : "kept";
++    if (dropped != (offset < kept_from)) begin
++      report::fail($sformatf("record for row %0d taken at edge %0d of row %0d: %s, expected %s", record[55:48],
++                     offset, record[55:48] - 8'd127, seen, wanted));
 +    end
-+    $display("record for the row opened plus 127, taken %0d edges after the row's first beat: %s", offset, seen);
++    $display("record for row %0d, taken at edge %0d of row %0d: %s", record[55:48], offset,
++             record[55:48] - 8'd127, seen);
 +    if (dropped) begin
 +      reg_write(ADDR_STATUS, 32'h0000_1000);
 +      stim.push_record(record);
@@ -513,14 +525,31 @@
 +    end
 +  endtask
 +
++  task automatic check_window_edge(int last_dropped, int first_kept, int kept_from, string counted_from);
++    report::count();
++    if (last_dropped != kept_from - 1 || first_kept != kept_from) begin
++      report::fail($sformatf("window edge: counting from %s, the last record dropped was taken at edge %0d and the first kept at %0d, expected %0d and %0d",
++                     counted_from, last_dropped, first_kept, kept_from - 1, kept_from));
++    end else begin
++      report::pass($sformatf("window edge: counting from %s, a record for the row plus 127 is dropped at edge %0d and kept at edge %0d",
++                     counted_from, kept_from - 1, kept_from));
++    end
++  endtask
++
 +  // One channel, rows 200 to 454 (modulo 256). With row 200 open, records 255, 254 and
 +  // 128 rows ahead are late and dropped, and those 127 and 2 rows ahead are kept. The
 +  // source then runs 127 rows ahead, and rows 328, 454 and 455, whose entries the late
-+  // records would hold, use their own. The records of rows 336 to 340 come around the edge
-+  // at which their row minus 127 opens in the store.
++  // records would hold, use their own.
++  //
++  // The record of row r + 127 is offered around the edge at which row r opens in the
++  // store, for rows 208 to 212 two edges after the row's first beat is taken. Rows 216 to
++  // 220 open by rule 2: their first beat waits in intake until the banks are clear, and
++  // the row opens at the edge after the first edge at which coef_ready is high again, when
++  // its second beat is taken. Row 216 measures that delay for rows 217 to 220.
 +  task automatic late_one_channel();
 +    int rows;
 +    int edge_trial;
++    int restart_trial;
 +    logic [7:0] first;
 +    longint beats_before;
 +    longint records_before;
@@ -528,12 +557,15 @@
 +    int unsigned used_before;
 +    int last_dropped;
 +    int first_kept;
++    int restart_dropped;
++    int restart_kept;
 +    int offsets [5] = '{-1, 0, 1, 2, 3};
 +    logic [63:0] edge_record;
 +    bit right;
 +
 +    rows = 255;
 +    edge_trial = 8;
++    restart_trial = 17;
 +    first = 8'd200;
 +    beats_before = beats_taken;
 +    records_before = records_taken;
@@ -541,7 +573,9 @@
 +    used_before = model.records_used;
 +    longest_record_wait = 0;
 +    for (int j = 0; j < rows; j++) begin
-+      stim.push_pair(2'd0, 0, first + 8'(j), 1, (j == 0) ? int'(records_before) + 130 : 0);
++      bit next_breaks;
++      next_breaks = j >= restart_trial - 2 && j < restart_trial + 3;
++      stim.push_pair(2'd0, 0, first + 8'(j), !next_breaks, (j == 0) ? int'(records_before) + 130 : 0);
 +    end
 +    wait_rows_opened(opened_before + 1);
 +    wait_cycles(4);
@@ -562,28 +596,40 @@
 +
 +    last_dropped = -100;
 +    first_kept = 100;
++    restart_dropped = -100;
++    restart_kept = 100;
 +    for (int j = 1; j < rows; j++) begin
++      bit by_rule_two;
 +      wait_rows_opened(opened_before + j + 1);
++      by_rule_two = j >= restart_trial - 1 && j < restart_trial + 4;
++      if (by_rule_two) begin
++        while (beats_taken < beats_before + 4 * j + 2) begin
++          @(posedge clk);
++        end
++      end
 +      if (j >= edge_trial && j < edge_trial + 5) begin
-+        judge_window_edge(edge_record, last_dropped, first_kept);
++        judge_window_edge(edge_record, row_first_beat_cycle, 2, last_dropped, first_kept);
++      end else if (j >= restart_trial && j < restart_trial + 4) begin
++        judge_window_edge(edge_record, restart_cycle, 1, restart_dropped, restart_kept);
 +      end else if (j + 127 <= rows) begin
-+        stim.push_record(own_record(0, first + 8'(j + 127)), 0, beats_before + 4 * j + 1, 4);
++        stim.push_record(own_record(0, first + 8'(j + 127)), 0, beats_before + 4 * j + (by_rule_two ? 2 : 1), 4);
 +      end
 +      if (j + 1 >= edge_trial && j + 1 < edge_trial + 5) begin
 +        edge_record = own_record(0, first + 8'(j + 128));
 +        floating_record_taken = 0;
 +        stim.push_record(edge_record, 0, beats_before + 4 * j + 4,
 +                         int'(open_gap) + offsets[j + 1 - edge_trial], 1);
++      end else if (j + 1 >= restart_trial && j + 1 < restart_trial + 4) begin
++        edge_record = own_record(0, first + 8'(j + 128));
++        floating_record_taken = 0;
++        stim.push_record(edge_record, 0, beats_before + 4 * j + 5,
++                         int'(restart_gap) + offsets[j + 1 - restart_trial], 1);
 +      end
 +    end
 +    finish_late("late records, one channel");
-+    report::count();
-+    if (last_dropped != 1 || first_kept != 2) begin
-+      report::fail($sformatf("window edge: the last record dropped was taken %0d edges after its row's first beat, the first kept %0d, expected 1 and 2",
-+                     last_dropped, first_kept));
-+    end else begin
-+      report::pass("the window moves two edges after a row's first beat is taken: its row plus 127 is dropped at +1 and kept at +2");
-+    end
++    check_window_edge(last_dropped, first_kept, 2, "the edge at which a row's first beat is taken");
++    check_window_edge(restart_dropped, restart_kept, 1,
++                      "the first edge at which coef_ready is high again after a row ended by rule 2");
 +    right = 1;
 +    report::count();
 +    if (model.records_used - used_before != rows) begin
@@ -600,14 +646,16 @@
 +    end
 +  endtask
 +
-+  // Four channels. With row 100 of channel 0 open, its record for row 99 is late and is
-+  // dropped. Channel 0 then runs to row 291 with its source 60 rows ahead, and the others
++  // Four channels. With row 100 of channel 2 open, its record for row 99 is late and is
++  // dropped. Channel 2 then runs to row 291 with its source 60 rows ahead, and the others
 +  // run a row after each of its rows 163, 227 and 291, which share their entry with row 99.
++  // Every entry of channel 2 is used three times, so an entry left valid after its lookup
++  // would hold back the stream.
 +  task automatic late_four_channel();
 +    logic [1:0] order_channel [$];
 +    logic [7:0] order_row [$];
 +    logic [7:0] first;
-+    logic [7:0] other_first [4] = '{8'd0, 8'd30, 8'd130, 8'd230};
++    logic [7:0] other_first [4] = '{8'd10, 8'd30, 8'd0, 8'd230};
 +    longint beats_before;
 +    longint records_before;
 +    int unsigned opened_before;
@@ -622,12 +670,14 @@
 +    reg_write(ADDR_CTRL, 32'd3);
 +    first = 8'd100;
 +    for (int k = 0; k < 192; k++) begin
-+      order_channel.push_back(2'd0);
++      order_channel.push_back(2'd2);
 +      order_row.push_back(first + 8'(k));
 +      if (k % 64 == 63) begin
-+        for (int c = 1; c < 4; c++) begin
-+          order_channel.push_back(2'(c));
-+          order_row.push_back(other_first[c] + 8'(k / 64));
++        for (int c = 0; c < 4; c++) begin
++          if (c != 2) begin
++            order_channel.push_back(2'(c));
++            order_row.push_back(other_first[c] + 8'(k / 64));
++          end
 +        end
 +      end
 +    end
@@ -642,7 +692,7 @@
 +    wait_rows_opened(opened_before + 1);
 +    wait_cycles(4);
 +    right = 1;
-+    offer_record(late_record(0, first - 8'd1), 1, right);
++    offer_record(late_record(2, first - 8'd1), 1, right);
 +    foreach (order_row[i]) begin
 +      int gate;
 +      gate = (i > 60) ? i - 60 : 0;
@@ -661,9 +711,9 @@
 +                     model.records_used - used_before, order_row.size()));
 +      right = 0;
 +    end
-+    check_row_record(0, first + 8'd63, "its own record, not the late one of row 99", right);
-+    check_row_record(0, first + 8'd127, "its own record, not the late one of row 99", right);
-+    check_row_record(0, first + 8'd191, "its own record, not the late one of row 99", right);
++    check_row_record(2, first + 8'd63, "its own record, not the late one of row 99", right);
++    check_row_record(2, first + 8'd127, "its own record, not the late one of row 99", right);
++    check_row_record(2, first + 8'd191, "its own record, not the late one of row 99", right);
 +    check_record_waits("four channels", right);
 +    if (right) begin
 +      report::pass("four channels: row 99 dropped with row 100 open, and every record of the four channels used through row 291");
@@ -728,17 +778,20 @@
 +    end
 +  endtask
 +
++  // Each part starts with STATUS clear, so that its reads of la_stale are its own
 +  task automatic test_late_records();
 +    late_configure();
 +    late_one_channel();
++    reg_write(ADDR_STATUS, 32'h0000_1F00);
 +    late_four_channel();
++    reg_write(ADDR_STATUS, 32'h0000_1F00);
 +    late_ring_of_64();
 +  endtask
 +
    // Watchdog
  
    initial begin
-@@ -2421,6 +2924,12 @@
+@@ -2421,6 +2977,15 @@
      floating_record_cycle = 0;
      floating_record_taken = 0;
      stale_drops = 0;
@@ -748,10 +801,13 @@
 +    row_last_beat_cycle = 0;
 +    open_gap = 0;
 +    break_beat_cycle = 0;
++    restart_pending = 0;
++    restart_cycle = 0;
++    restart_gap = 0;
      record_taken = 0;
      record_advance = 0;
      worst_latency = 0;
-@@ -2432,6 +2941,9 @@
+@@ -2432,6 +2997,9 @@
      if (!$value$plusargs("test=%s", test_name)) begin
        test_name = "workload";
      end
@@ -761,7 +817,7 @@
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
      end
-@@ -2451,6 +2963,7 @@
+@@ -2451,6 +3019,7 @@
        "pairing_reset": test_pairing_reset();
        "interleave": test_interleave();
        "random": test_random();
