@@ -191,8 +191,8 @@ limit:
        offered from one edge before to three after it, dropped up to one edge after a
        row's first beat and kept from two on, and for rows that open by rule 2 dropped up
        to the edge at which ``coef_ready`` returns and kept from the next; four-channel
-       mode with row 100 of channel 2 open, row 99 dropped and the four channels'
-       records carried through rows 163, 227 and 291 with none missing; channel 1 with
+       mode with row 144 of channel 2 open, row 143 dropped and the four channels'
+       records carried through rows 207, 271 and 335 with none missing; channel 1 with
        the same late and kept distances, where the record 127 ahead is kept in the entry
        of row 96, which takes the default record, and is used by row 160
    * - ``lookahead``
@@ -205,9 +205,18 @@ limit:
 
 Every other run is the released one, the four-channel ring of 64 and the run whose first
 rows are 10 and 20 among them (E1, E3). The workload still gives 7.9936 coefficients a
-cycle and 120 cycles of row-QP latency. All twelve runs took 38.5 s of simulation in the
-sign-off's bench check on a quiet machine, against 37.9 s for the released eleven under
-the same load, and up to 50 s with other jobs running.
+cycle and 120 cycles of row-QP latency. The twelve runs simulate 872 us against the
+released eleven's 801 us. In the sign-off's bench check they took 38.5 s on a quiet
+machine, against 37.9 s for the released eleven under the same load, and 44.7 s at
+1.0 GHz and 36.3 s at 1.1 GHz with other jobs running. Over 40 s the sign-off notes that
+gate-level runs and mutants grow slow.
+
+Mutants on the patched copy: 28 of 30 caught in the main draw and 19 of 20 in the
+control draw, with lines at 99.8% and branches at 98.7%. A mutant that set a valid bit of
+word 9 of the row store when its record was used survived a first version of the run,
+whose four-channel part started at row 100 of channel 2 and so never reused that word's
+entries. It is caught now that the part starts at row 144. The three that survive are the
+released ones below.
 On the released row store the new and changed checks fail as they should:
 ``late_records`` with 59 failures, the first ``record for row 199 of channel 0, 255 rows
 ahead of open row 200: kept, expected dropped with la_stale``, and ``lookahead`` with 4,

@@ -646,11 +646,11 @@
 +    end
 +  endtask
 +
-+  // Four channels. With row 100 of channel 2 open, its record for row 99 is late and is
-+  // dropped. Channel 2 then runs to row 291 with its source 60 rows ahead, and the others
-+  // run a row after each of its rows 163, 227 and 291, which share their entry with row 99.
-+  // Every entry of channel 2 is used three times, so an entry left valid after its lookup
-+  // would hold back the stream.
++  // Four channels. With row 144 of channel 2 open, its record for row 143 is late and is
++  // dropped. Channel 2 then runs to row 335 with its source 60 rows ahead, and the others
++  // run a row after each of its rows 207, 271 and 335, which share their entry with row
++  // 143. Every entry of channel 2 is used three times, so a valid bit left set after its
++  // lookup, or one that changes when another entry of its word does, shows.
 +  task automatic late_four_channel();
 +    logic [1:0] order_channel [$];
 +    logic [7:0] order_row [$];
@@ -668,7 +668,7 @@
 +    wait_idle();
 +    reg_write(ADDR_CTRL, 32'd2);
 +    reg_write(ADDR_CTRL, 32'd3);
-+    first = 8'd100;
++    first = 8'd144;
 +    for (int k = 0; k < 192; k++) begin
 +      order_channel.push_back(2'd2);
 +      order_row.push_back(first + 8'(k));
@@ -711,12 +711,12 @@
 +                     model.records_used - used_before, order_row.size()));
 +      right = 0;
 +    end
-+    check_row_record(2, first + 8'd63, "its own record, not the late one of row 99", right);
-+    check_row_record(2, first + 8'd127, "its own record, not the late one of row 99", right);
-+    check_row_record(2, first + 8'd191, "its own record, not the late one of row 99", right);
++    check_row_record(2, first + 8'd63, "its own record, not the late one of row 143", right);
++    check_row_record(2, first + 8'd127, "its own record, not the late one of row 143", right);
++    check_row_record(2, first + 8'd191, "its own record, not the late one of row 143", right);
 +    check_record_waits("four channels", right);
 +    if (right) begin
-+      report::pass("four channels: row 99 dropped with row 100 open, and every record of the four channels used through row 291");
++      report::pass("four channels: row 143 dropped with row 144 open, and every record of the four channels used through row 335");
 +    end
 +  endtask
 +
