@@ -76,12 +76,20 @@ $(PLACED_NETLIST): $(PNR_RESULTS)/3_place.odb scripts/write_netlist.tcl
 equiv-placed: place $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_DIR=$(BUILD)/flow/equiv_placed
 
-# Constraints and taps on the placed design; at an ECO level, whose layout starts from
-# the routed release, constraints on the patched copy's synthesized netlist
-EARLY_INPUT = $(if $(ECO),$(SYNTH_NETLIST),$(PLACED_DEF))
+# Constraints and taps on the placed design. An ECO level's layout starts from the
+# routed release, so for it the patched copy's netlist is placed and stitched on its own,
+# in a folder apart from the ECO's stages.
+ifeq ($(ECO),1)
+EARLY_PNR_DIR = $(BUILD)/flow/pnr_placed
 
-early: $(if $(ECO),synth,place)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff/early
+early: synth
+	$(MAKE) --no-print-directory PNR_DIR=$(EARLY_PNR_DIR) place
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_PNR_DIR)/results/asap7/rcmd/base/3_place.odb.def \
+	  --out $(BUILD)/signoff/early
+else
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+endif
 
 # The 1.1 GHz grade: its bench runs, and its layout through placement with the floorplan
 # and loop checks and its constraints held to its limits
@@ -91,7 +99,7 @@ grade-1100:
 	$(MAKE) --no-print-directory GRADE=1100 $(GRADE_CI_STEPS)
 
 # ECO 1 at each grade: the bench with coverage and mutants on the patched copy, and the
-# constraints on its synthesis
+# constraints on its placed netlist
 ECO_CI_STEPS = function early
 
 eco1-1000 eco1-1100: eco1-%:
