@@ -139,3 +139,13 @@ built. Area is standard-cell area in um2, macros excluded.
      - 0
      - 0
      - 10660 / 10826
+   * - :doc:`14_release_1_2`
+     - 97bb4e0
+     - both grades and their ECO levels from a clean checkout, views and their check,
+       sign-off with the release bars: SIGNOFF PASS at all four levels, 28 of 28 own checks
+     - +29.5 / +17.7
+     - 0
+     - +12.7 / +13.2
+     - 0
+     - 0
+     - 10660 / 10826
