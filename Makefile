@@ -11,10 +11,9 @@ include mk/front.mk
 include mk/back.mk
 include mk/finish.mk
 include mk/scan.mk
-include mk/eco.mk
 
 .PHONY: FORCE bench-sim help model-test cases cases-check grade-files grade-files-check function bench \
-	xcheck equiv-placed early ci grade-1100 eco1-1000 eco1-1100 signoff signoff-run pictures
+	xcheck equiv-placed early ci grade-1100 signoff signoff-run pictures
 
 help:
 	@echo "make ci          the checks of every landing (see README)"
@@ -23,7 +22,6 @@ help:
 	@echo "make views check-views   hand-off views, and their check against the specification"
 	@echo "make slack-classes       setup and hold slack by class of path at global route"
 	@echo "GRADE=1100 with any of them: the 1.1 GHz speed grade, in build/grade_1100"
-	@echo "ECO=1 with any of them: the grade's ECO 1 level, made from its released layout"
 
 # Reference model and the cases it writes
 model-test:
@@ -44,10 +42,10 @@ grade-files-check:
 	$(PYTHON) scripts/grade_files.py --check
 
 # Bench, coverage and mutants on the RTL, through the sign-off command; or the bench alone
-function: $(ECO_SRC_STAMP)
+function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-bench: $(ECO_SRC_STAMP)
+bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # Four-state simulation: no control output unknown after reset
@@ -57,7 +55,7 @@ KIT_CELL_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7s
 XCHECK_FILES = $(RTL_FILES) rtl/models/fakeregfile_128x64.sv rtl/models/fakeram_256x64.sv \
 	tb/models/ICGx1_ASAP7_75t_R.sv $(KIT_CELL_MODELS) tests/xcheck/rcmd_xcheck_tb.sv
 
-xcheck: $(ECO_SRC_STAMP)
+xcheck:
 	mkdir -p $(XCHECK_DIR)
 	printf '%s\n' $(XCHECK_FILES) > $(XCHECK_DIR)/files.f
 	$(SIM_CMD) -f $(XCHECK_DIR)/files.f --top rcmd_xcheck_tb --seed 1 > $(XCHECK_DIR)/run.log 2>&1 \
@@ -76,38 +74,20 @@ $(PLACED_NETLIST): $(PNR_RESULTS)/3_place.odb scripts/write_netlist.tcl
 equiv-placed: place $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_DIR=$(BUILD)/flow/equiv_placed
 
-# Constraints and taps on the placed design. An ECO level's layout starts from the
-# routed release, so for it the patched copy's netlist is placed and stitched on its own,
-# in a folder apart from the ECO's stages.
-ifeq ($(ECO),1)
-EARLY_PNR_DIR = $(BUILD)/flow/pnr_placed
-
-early: synth
-	$(MAKE) --no-print-directory PNR_DIR=$(EARLY_PNR_DIR) place
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_PNR_DIR)/results/asap7/rcmd/base/3_place.odb.def \
-	  --out $(BUILD)/signoff/early
-else
+# Constraints and taps on the placed design
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
-endif
 
-# The 1.1 GHz grade: its bench runs, and its layout through placement with the floorplan
-# and loop checks and its constraints held to its limits
-GRADE_CI_STEPS = bench synth place check-floorplan loop-report early
+# The 1.1 GHz grade: its bench with coverage and mutants, and its layout through placement
+# with the floorplan and loop checks and its constraints held to its limits
+GRADE_CI_STEPS = function synth place check-floorplan loop-report early
 
 grade-1100:
 	$(MAKE) --no-print-directory GRADE=1100 $(GRADE_CI_STEPS)
 
-# ECO 1 at each grade: the bench with coverage and mutants on the patched copy, and the
-# constraints on its placed netlist
-ECO_CI_STEPS = function early
-
-eco1-1000 eco1-1100: eco1-%:
-	$(MAKE) --no-print-directory GRADE=$* ECO=1 $(ECO_CI_STEPS)
-
 # Every step runs, and the last line counts them
 CI_STEPS = model-test cases-check grade-files-check function xcheck synth place check-floorplan \
-	loop-report equiv-placed early grade-1100 eco-model-test eco-cases-check eco1-1000 eco1-1100
+	loop-report equiv-placed early grade-1100
 
 ci:
 	@passed=0; failed=0; failures=; \
@@ -121,14 +101,10 @@ ci:
 	test $$failed -eq 0
 
 # From a clean checkout to GDS, then the sign-off command and the project's own checks,
-# for the grade given or for both, and for the released level and its ECO 1 level or for
-# those that LEVELS names (base, eco1; ECO=1 alone gives eco1). Both grades' layouts run
-# side by side with half the threads each, the ECO after its grade's released layout, and
-# the sign-off runs one after the other, since a whole run takes most of the memory. The
-# patched copy that both grades' ECOs read is made first, before they start. The last line
-# counts every level's checks.
+# for the grade given or for both. Both grades' layouts run side by side with half the
+# threads each, and their sign-off runs one after the other, since a whole run takes most
+# of the memory. The last line counts every grade's checks.
 SIGNOFF_STEPS = signoff-run check-views clock-report cell-mix loop-report-final scan-sim xcheck
-LEVELS ?= $(if $(ECO),eco1,base eco1)
 
 # SIGNOFF_ARGS passes --record or --release to the sign-off command
 SIGNOFF_ARGS ?=
@@ -140,29 +116,23 @@ LAYOUT_THREADS = $(if $(word 2,$(SIGNOFF_GRADES)),$$(( ($(THREADS) + 1) / 2 )),$
 
 signoff:
 	@mkdir -p build; \
-	case " $(LEVELS) " in *" eco1 "*) $(MAKE) --no-print-directory eco-src || exit 1;; esac; \
 	pids=; \
 	for grade in $(SIGNOFF_GRADES); do \
-	  ( for level in $(LEVELS); do \
-	      eco=$$(if [ $$level = eco1 ]; then echo 1; fi); \
-	      $(MAKE) --no-print-directory GRADE=$$grade ECO=$$eco THREADS=$(LAYOUT_THREADS) views || exit 1; \
-	    done ) > build/signoff_views_$$grade.log 2>&1 & pids="$$pids $$!"; \
+	  $(MAKE) --no-print-directory GRADE=$$grade THREADS=$(LAYOUT_THREADS) views \
+	    > build/signoff_views_$$grade.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid; done; \
 	passed=0; failed=0; failures=; \
 	for grade in $(SIGNOFF_GRADES); do \
 	  echo "=== grade $$grade: layout"; tail -n 12 build/signoff_views_$$grade.log; \
-	  for level in $(LEVELS); do \
-	    eco=$$(if [ $$level = eco1 ]; then echo 1; fi); \
-	    for step in $(SIGNOFF_STEPS); do \
-	      echo "=== grade $$grade $$level: $$step"; \
-	      if $(MAKE) --no-print-directory GRADE=$$grade ECO=$$eco $$step; then passed=$$((passed + 1)); \
-	      else failed=$$((failed + 1)); failures="$$failures $$grade/$$level:$$step"; fi; \
-	    done; \
+	  for step in $(SIGNOFF_STEPS); do \
+	    echo "=== grade $$grade: $$step"; \
+	    if $(MAKE) --no-print-directory GRADE=$$grade $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$grade:$$step"; fi; \
 	  done; \
 	done; \
 	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
-	echo "$$passed passed, $$failed failed (grades $(SIGNOFF_GRADES), levels $(LEVELS))"; \
+	echo "$$passed passed, $$failed failed (grades $(SIGNOFF_GRADES))"; \
 	test $$failed -eq 0
 
 # Pictures of the placed and the final layout
@@ -188,7 +158,7 @@ BENCH_FILES = $(RTL_FILES) rtl/models/fakeregfile_128x64.sv rtl/models/fakeram_2
 	$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))') \
 	tb/probes/rcmd_status_probe.sv
 
-bench-sim: $(ECO_SRC_STAMP)
+bench-sim:
 	mkdir -p $(BUILD)/bench-sim
 	printf '%s\n' $(BENCH_FILES) > $(BUILD)/bench-sim/files.f
 	$(SIM_CMD) $(SIM_THREAD_ARGS) -f $(BUILD)/bench-sim/files.f --top rcmd_tb +test=$(TEST) +period_ns=$(CORE_PERIOD_NS) \

@@ -72,7 +72,8 @@
       "+test=fabric_reset",
       "+test=pairing_reset",
       "+test=interleave",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=late_records"
     ]
   },
   "spec": "doc/spec.rst",

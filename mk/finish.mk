@@ -60,7 +60,7 @@ final: route $(PNR_RESULTS)/final.stamp
 # Liberty at each corner in a session of its own, so that neither view takes the
 # other's delays; then the abstract, the constraints of each mode, and copies of the
 # rest. The DEF stays beside them for the sign-off configuration.
-views: $(FINAL_STAGE)
+views: final
 	rm -rf $(FINAL_DIR)
 	mkdir -p $(FINAL_DIR)
 	$(VIEW_SESSION) RUN_LOG_NAME_STEM=views_slow CORNERS=slow
@@ -76,7 +76,7 @@ views: $(FINAL_STAGE)
 
 # Insertion and skew at the slow corner, port registers at both; on the final
 # database with its extracted parasitics where that is newer than the tree
-clock-report: $(if $(ECO),eco-final,cts)
+clock-report: cts
 	database=4_cts.odb; spef=; \
 	if [ $(PNR_RESULTS)/6_final.odb -nt $(PNR_RESULTS)/4_cts.odb ]; then \
 	  database=6_final.odb; spef=CLOCK_SPEF=$(abspath $(PNR_RESULTS))/6_final.spef; \
@@ -89,7 +89,7 @@ clock-report: $(if $(ECO),eco-final,cts)
 
 # Starting utilization from the floorplan, SLVT share from the latest database of the
 # run
-cell-mix: $(if $(ECO),eco-final,floorplan)
+cell-mix: floorplan
 	$(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/scripts/cell_mix.tcl \
 	  RUN_LOG_NAME_STEM=cell_mix_floorplan MIX_STAGE=floorplan
 	stage=floorplan; previous=2_floorplan.odb; \
@@ -102,7 +102,7 @@ cell-mix: $(if $(ECO),eco-final,floorplan)
 	  RUN_LOG_NAME_STEM=cell_mix_$$stage MIX_STAGE=$$stage
 
 # Forwarding loops on the routed database with its extracted parasitics
-loop-report-final: $(FINAL_STAGE)
+loop-report-final: final
 	$(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/scripts/loop_report.tcl \
 	  RUN_LOG_NAME_STEM=loop_report_final CORNERS=slow \
 	  LOOP_DB=6_final.odb LOOP_SDC=6_final.sdc \
@@ -165,11 +165,11 @@ slack-classes: global-route
 slack-classes-place: place
 	$(call slack_classes,3_place.odb,1,)
 
-slack-classes-final: $(FINAL_STAGE)
+slack-classes-final: final
 	$(call slack_classes,6_final.odb,0,CLASS_SPEF=$(abspath $(PNR_RESULTS))/6_final.spef)
 
 # Setup and hold checks at an input of each SRAM kind, with and without the check derate
-sram-checks: $(FINAL_STAGE)
+sram-checks: final
 	for corner in slow fast; do \
 	  $(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/scripts/sram_checks.tcl \
 	    RUN_LOG_NAME_STEM=sram_checks_$$corner CORNERS=$$corner || exit 1; \

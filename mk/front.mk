@@ -3,7 +3,7 @@
 FRONT_DIR = $(BUILD)/flow
 SYNTH_DIR = $(FRONT_DIR)/synth
 EQUIV_DIR = $(FRONT_DIR)/equiv
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_NETLIST = $(SYNTH_DIR)/rcmd.v
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_WALL ?= 1800
@@ -12,7 +12,7 @@ EQUIV_WALL ?= 1800
 
 synth: $(SYNTH_NETLIST)
 
-$(BUILD)/stamps/synth.sha: FORCE $(ECO_SRC_STAMP)
+$(BUILD)/stamps/synth.sha: FORCE
 	@scripts/content_stamp.sh $@ $(RTL_FILES) $(FUNC_SDC_FILES) tools/synth.tcl design.json
 
 $(SYNTH_NETLIST): $(BUILD)/stamps/synth.sha

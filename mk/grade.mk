@@ -28,26 +28,10 @@ FABRIC_PERIOD_NS := 2.0
 # reported at the others
 export START_UTILIZATION
 
-# ECO=1 picks the grade's ECO 1 level: the patched copy of the sources, and a layout made
-# from the grade's released one. Its build folder lies inside the grade's.
-ECO ?=
-ECO_SRC := build/eco1_src
-ifeq ($(ECO),1)
-ECO_SUFFIX := _eco1
-BUILD ?= $(GRADE_BUILD)/eco1
-ECO_SRC_STAMP := $(ECO_SRC)/copied.stamp
-FINAL_STAGE := eco-final
-else ifeq ($(ECO),)
-ECO_SUFFIX :=
 BUILD ?= $(GRADE_BUILD)
-ECO_SRC_STAMP :=
-FINAL_STAGE := final
-else
-$(error ECO is 1 or empty, not "$(ECO)")
-endif
-SIGNOFF_NAME := rcmd$(GRADE_SUFFIX)$(ECO_SUFFIX)
+SIGNOFF_NAME := rcmd$(GRADE_SUFFIX)
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
-DESIGN_FILE := design$(GRADE_SUFFIX)$(ECO_SUFFIX).json
+DESIGN_FILE := design$(GRADE_SUFFIX).json
 FUNC_SDC := constraints/rcmd$(GRADE_SUFFIX)_func.sdc
 SHIFT_SDC := constraints/rcmd$(GRADE_SUFFIX)_shift.sdc
 

@@ -317,13 +317,15 @@ class RcmdModel:
     def _record_channel(self, record):
         return record.channel if self.four_channel else 0
 
-    def _qp_is_set(self, channel, row):
+    def _is_late(self, channel, row):
+        """A record is late when its row has its QP or lies up to 128 rows behind the open row."""
         last = self.last_row[channel]
         if last is None:
             return False
-        if row == last:
+        distance = (row - last) & 0xFF
+        if distance == 0 or distance >= 128:
             return True
-        return self.next_looked_up[channel] and row == (last + 1) & 0xFF
+        return self.next_looked_up[channel] and distance == 1
 
     def offer_record(self, data):
         """Queue a record on the lookahead stream; it moves as far as the store lets it."""
@@ -346,7 +348,7 @@ class RcmdModel:
 
             record = self.input_register
             channel = self._record_channel(record)
-            if self._qp_is_set(channel, record.row):
+            if self._is_late(channel, record.row):
                 self.status |= LA_STALE
                 self.input_register = None
                 continue

@@ -1,7 +1,8 @@
 // Lookahead store. A record waits in a one-entry input register until its entry of the
-// row SRAM is free and is then written there, unless its row already has its QP, in which
-// case it is dropped. A lookup reads the SRAM ahead of any write, answers two cycles later
-// from the SRAM or from the input register, and frees the entry it used.
+// row SRAM is free and is then written there. A late record is dropped instead, one whose
+// row already has its QP or lies up to 128 rows behind the open row. A lookup reads the
+// SRAM ahead of any write, answers two cycles later from the SRAM or from the input
+// register, and frees the entry it used.
 module row_store
   import rcmd_pkg::*;
 (
@@ -66,13 +67,28 @@ module row_store
   assign lookup_entry = cfg_four_channel ? {lookup_channel, lookup_row[5:0]} : lookup_row;
 
   // Stale rule
-  logic [7:0] held_open_row;
-  logic       stale;
+  // Row numbers wrap at 256, so a record whose distance ahead of the open row has its top
+  // bit set is taken as up to 128 rows late and dropped, not kept for a later ring. Each
+  // channel's late bit comes from its own open-row flops, and the held record's channel
+  // picks one of the four at the end: a distance taken after the channel's select is a
+  // select and a subtraction in series, which missed setup in ECO 1 on release 1.1.
+  logic [7:0]              held_open_row;
+  logic [NUM_CHANNELS-1:0] channel_late;
+  logic                    stale;
+
+  always_comb begin
+    for (int channel = 0; channel < NUM_CHANNELS; channel++) begin
+      logic [7:0] distance;
+      distance = held_row - open_row[channel];
+      channel_late[channel] = distance[7];
+    end
+  end
 
   assign held_open_row = open_row[held_channel];
   assign stale = open_valid[held_channel]
                & ((held_row == held_open_row)
-                  | (looked_up[held_channel] & (held_row == held_open_row + 8'd1)));
+                  | (looked_up[held_channel] & (held_row == held_open_row + 8'd1))
+                  | channel_late[held_channel]);
 
   // Lookup answer, one cycle after the SRAM read
   // verilator lint_off UNUSEDSIGNAL

@@ -1,17 +1,12 @@
-"""Writes the design description and the sign-off configuration of a speed grade, and of
-each grade's ECO 1 level, from those of the 1.0 GHz grade, so that the levels differ only
-where the grade or the ECO does.
+"""Writes the design description and the sign-off configuration of a speed grade from
+those of the 1.0 GHz grade, so that the grades differ only where the grade does.
 
-    python3 scripts/grade_files.py            writes the files of rcmd_1100, rcmd_eco1 and rcmd_1100_eco1
-    python3 scripts/grade_files.py --check    fails if any differs from what it would write
+    python3 scripts/grade_files.py            writes design_1100.json and signoff/rcmd_1100.toml
+    python3 scripts/grade_files.py --check    fails if either differs from what it would write
 
 A grade changes the core clock's period, passes the fabric clock's period to every bench
 run, and takes its own locked limits, constraints and build folder. Everything else, the
-sources, bench runs, macros, crossings and allowances, is the 1.0 GHz grade's.
-
-An ECO level reads the patched copy of the RTL, bench, model and cases, adds the bench
-run of late lookahead records, and takes its own build folder. Its [frozen] table and
-goals, which differ by grade, are appended from eco/NAME.toml."""
+sources, bench runs, macros, crossings and allowances, is the 1.0 GHz grade's."""
 
 import argparse
 import json
@@ -26,18 +21,10 @@ GRADES = {
 BASE_DESIGN = "design.json"
 BASE_SIGNOFF = "signoff/rcmd.toml"
 
-# Patched copy of the sources, and the bench run that the ECO adds
-ECO_SRC = "build/eco1_src"
-ECO_RUN = "+test=late_records"
-
 
 def design_text(grade, spec):
     with open(BASE_DESIGN) as stream:
         design = json.load(stream)
-    return json.dumps(grade_design(design, grade, spec), indent=2) + "\n"
-
-
-def grade_design(design, grade, spec):
     clocks = {clock["port"]: clock for clock in design["clocks"]}
     if set(clocks) != {"clk", "hclk"}:
         raise SystemExit(f"{BASE_DESIGN}: clocks {sorted(clocks)}, expected clk and hclk")
@@ -54,34 +41,7 @@ def grade_design(design, grade, spec):
     if sdc != ["constraints/rcmd_func.sdc"]:
         raise SystemExit(f"{BASE_DESIGN}: flow constraints {sdc}, expected the functional file")
     design["flow"]["sdc"] = [f"constraints/rcmd_{grade}_func.sdc"]
-    return design
-
-
-def eco_design_text(grade, spec):
-    with open(BASE_DESIGN) as stream:
-        design = json.load(stream)
-    if grade is not None:
-        design = grade_design(design, grade, spec)
-    for key in ("files", "inc"):
-        design[key] = [eco_path(path) for path in design[key]]
-    bench = design["bench"]
-    for key in ("files", "inc", "data"):
-        bench[key] = [eco_path(path) for path in bench[key]]
-    design["model"] = eco_path(design["model"])
-    runs = bench["plusargs"]
-    cases = [index for index, run in enumerate(runs) if run.split()[0] == "+test=cases"]
-    if len(cases) != 1:
-        raise SystemExit(f"{BASE_DESIGN}: {len(cases)} bench runs of the cases, expected 1")
-    runs[cases[0]] = runs[cases[0]].replace("+test=cases", f"+test=cases +cases_dir={ECO_SRC}/tests/cases", 1)
-    extra = runs[0].split()[1:]
-    runs.append(" ".join([ECO_RUN] + extra))
     return json.dumps(design, indent=2) + "\n"
-
-
-def eco_path(path):
-    if not path.startswith(("rtl/", "tb/", "tests/", "model/")):
-        raise SystemExit(f"{BASE_DESIGN}: {path} lies outside the patched copy")
-    return f"{ECO_SRC}/{path}"
 
 
 def substitute(text, old, new, count=1):
@@ -95,10 +55,6 @@ def substitute(text, old, new, count=1):
 def signoff_text(grade, spec):
     with open(BASE_SIGNOFF) as stream:
         text = stream.read()
-    return grade_signoff(text, grade, spec)
-
-
-def grade_signoff(text, grade, spec):
     first, rest = text.split("\n", 1)
     if not first.startswith("# Sign-off configuration of rcmd"):
         raise SystemExit(f"{BASE_SIGNOFF}: unexpected first line '{first}'")
@@ -123,67 +79,31 @@ def grade_signoff(text, grade, spec):
     return text
 
 
-def eco_signoff_text(grade, spec):
-    with open(BASE_SIGNOFF) as stream:
-        text = stream.read()
-    build = "build"
-    name = "rcmd"
-    if grade is not None:
-        text = grade_signoff(text, grade, spec)
-        build = spec["build"]
-        name = f"rcmd_{grade}"
-    first, rest = text.split("\n", 1)
-    if grade is None:
-        rest = f"# Written by scripts/grade_files.py from {BASE_SIGNOFF}; edit that file, not this one.\n" + rest
-    else:
-        rest = rest.split("\n", 1)[1]
-        rest = f"# Written by scripts/grade_files.py from {BASE_SIGNOFF} and eco/{name}_eco1.toml; edit those.\n" + rest
-    grade_name = "the 1.0 GHz grade" if grade is None else f"the {int(grade) / 1000:.1f} GHz speed grade"
-    header = f"# Sign-off configuration of rcmd after ECO 1, at {grade_name}: the implementation's part\n"
-    if grade is None:
-        rest = rest.replace(f"from {BASE_SIGNOFF}; edit that file, not this one.",
-                            f"from {BASE_SIGNOFF} and eco/{name}_eco1.toml; edit those.")
-    text = header + rest
-    text = substitute(text, f'include = "signoff/{name}.limits.toml"', f'include = "signoff/{name}_eco1.limits.toml"')
-    design = "design.json" if grade is None else f"design_{grade}.json"
-    text = substitute(text, f'design = "{design}"', f'design = "{design[:-5]}_eco1.json"')
-    text = substitute(text, f'"{build}/flow/', f'"{build}/eco1/flow/', count=3)
-    with open(f"eco/{name}_eco1.toml") as stream:
-        tail = stream.read()
-    return text.rstrip("\n") + "\n\n" + tail
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("--check", action="store_true", help="compare, and write nothing")
     args = parser.parse_args()
     stale = []
-    files = []
     for grade, spec in GRADES.items():
-        files += [(f"design_{grade}.json", design_text(grade, spec)),
-                  (f"signoff/rcmd_{grade}.toml", signoff_text(grade, spec))]
-    for grade, spec in [(None, None)] + list(GRADES.items()):
-        suffix = "" if grade is None else f"_{grade}"
-        files += [(f"design{suffix}_eco1.json", eco_design_text(grade, spec)),
-                  (f"signoff/rcmd{suffix}_eco1.toml", eco_signoff_text(grade, spec))]
-    for path, text in files:
-        if args.check:
-            try:
-                with open(path) as stream:
-                    current = stream.read()
-            except FileNotFoundError:
-                current = None
-            if current != text:
-                stale.append(path)
-        else:
-            with open(path, "w") as stream:
-                stream.write(text)
-            print(f"wrote {path}")
+        for path, text in ((f"design_{grade}.json", design_text(grade, spec)),
+                           (f"signoff/rcmd_{grade}.toml", signoff_text(grade, spec))):
+            if args.check:
+                try:
+                    with open(path) as stream:
+                        current = stream.read()
+                except FileNotFoundError:
+                    current = None
+                if current != text:
+                    stale.append(path)
+            else:
+                with open(path, "w") as stream:
+                    stream.write(text)
+                print(f"wrote {path}")
     if stale:
         print("not as scripts/grade_files.py writes them: " + " ".join(stale))
         sys.exit(1)
     if args.check:
-        print("grade and ECO files agree with design.json, signoff/rcmd.toml and eco/")
+        print("grade files agree with design.json and signoff/rcmd.toml")
 
 
 if __name__ == "__main__":

@@ -66,3 +66,8 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the core reset pin is asynchronous and enters only the core reset synchronizer"
+
+# Release 1.1's stale rule, planted in the row store, must fail the bench's late-record runs
+[[fault]]
+patch = "tests/faults/stale_rule_1_1.patch"
+fails = "bench"

@@ -189,6 +189,10 @@ package rcmd_scoreboard;
     int unsigned rows_searched;
     int unsigned records_used;
     int unsigned decisions_made;
+    int unsigned rows_opened;
+
+    // QP issued for each row of each channel
+    bit [5:0] qp_of_row [4][256];
 
     function new();
       reset();
@@ -455,18 +459,19 @@ package rcmd_scoreboard;
       return four_channel ? record[57:56] : 2'd0;
     endfunction
 
+    // Late: the open row, the row after it once looked up, and the 128 rows before it
     function bit is_stale(bit [63:0] record);
       bit [1:0] channel;
-      bit [7:0] row;
+      bit [7:0] distance;
       channel = record_channel(record);
-      row = record[55:48];
+      distance = record[55:48] - channel_open_row[channel];
       if (!channel_started[channel]) begin
         return 0;
       end
-      if (row == channel_open_row[channel]) begin
+      if (distance == 8'd0 || distance[7]) begin
         return 1;
       end
-      if (channel_looked_up[channel] && row == channel_open_row[channel] + 8'd1) begin
+      if (channel_looked_up[channel] && distance == 8'd1) begin
         return 1;
       end
       return 0;
@@ -518,6 +523,7 @@ package rcmd_scoreboard;
 
     function void open_row(bit [1:0] channel, bit [7:0] row);
       int entry;
+      rows_opened++;
       row_is_open = 1;
       row_channel = channel;
       row_number = row;
@@ -701,6 +707,15 @@ package rcmd_scoreboard;
       next_fullness = filled[31:0];
     endfunction
 
+    // The QP that the block gave a row whose record raced its lookup. The channel's next
+    // row may already be open here, when the row ended by rule 2.
+    function void settle_alternative(row_qp_t result, bit [5:0] qp);
+      channel_qp[result.channel] = qp;
+      if (row_is_open && row_channel == result.channel && row_number == result.row) begin
+        row_qp = qp;
+      end
+    endfunction
+
     function void search_row();
       bit [5:0] candidate_qp [NUM_CANDIDATES];
       longint unsigned est [NUM_CANDIDATES];
@@ -777,6 +792,7 @@ package rcmd_scoreboard;
       end
       result.qp = qp;
       row_qps.push_back(result);
+      qp_of_row[row_channel][next_row] = qp;
       channel_qp[row_channel] = qp;
       fullness[row_channel] = next_fullness;
       rows_searched++;
