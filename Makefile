@@ -11,6 +11,7 @@ include mk/front.mk
 include mk/back.mk
 include mk/finish.mk
 include mk/scan.mk
+include mk/spares.mk
 
 .PHONY: FORCE bench-sim help model-test cases cases-check grade-files grade-files-check function bench \
 	xcheck equiv-placed early ci grade-1100 signoff signoff-run pictures
@@ -79,15 +80,15 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # The 1.1 GHz grade: its bench with coverage and mutants, and its layout through placement
-# with the floorplan and loop checks and its constraints held to its limits
-GRADE_CI_STEPS = function synth place check-floorplan loop-report early
+# with the floorplan, loop and spare checks and its constraints held to its limits
+GRADE_CI_STEPS = function synth place check-floorplan loop-report spare-report early
 
 grade-1100:
 	$(MAKE) --no-print-directory GRADE=1100 $(GRADE_CI_STEPS)
 
 # Every step runs, and the last line counts them
 CI_STEPS = model-test cases-check grade-files-check function xcheck synth place check-floorplan \
-	loop-report equiv-placed early grade-1100
+	loop-report spare-report equiv-placed early grade-1100
 
 ci:
 	@passed=0; failed=0; failures=; \
@@ -104,7 +105,7 @@ ci:
 # for the grade given or for both. Both grades' layouts run side by side with half the
 # threads each, and their sign-off runs one after the other, since a whole run takes most
 # of the memory. The last line counts every grade's checks.
-SIGNOFF_STEPS = signoff-run check-views clock-report cell-mix loop-report-final scan-sim xcheck
+SIGNOFF_STEPS = signoff-run check-views clock-report cell-mix loop-report-final scan-sim xcheck spare-report
 
 # SIGNOFF_ARGS passes --record or --release to the sign-off command
 SIGNOFF_ARGS ?=

@@ -40,10 +40,18 @@ if {![info exists ::clock_tree_hook_seen]} {
     set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$name"]
     set port_net [odb::dbNet_create $block "port_net_$name"]
     # The port keeps its own net, whose name the netlist ties to the port; the cells on
-    # it move to the far side of the buffer
+    # it move to the far side of the buffer, don't-touch spares among them
     foreach iterm $iterms {
+      set inst [$iterm getInst]
+      set held [$inst isDoNotTouch]
+      if {$held} {
+        $inst setDoNotTouch 0
+      }
       $iterm disconnect
       $iterm connect $port_net
+      if {$held} {
+        $inst setDoNotTouch 1
+      }
     }
     if {[$bterm getIoType] eq "INPUT"} {
       [$buffer findITerm A] connect $net

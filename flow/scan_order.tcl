@@ -8,6 +8,24 @@
 # so that every leaf's cells follow each other.
 set block [ord::get_db_block]
 
+# A scan input of a don't-touch cell (a spare flop) is rewired with the mark lifted for
+# that one edit; a chain's last stop may be a port
+proc connect_scan_input {iterm net} {
+  set held 0
+  if {[$iterm getTypeName] eq "dbITerm"} {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+  }
+  if {$held} {
+    $inst setDoNotTouch 0
+  }
+  $iterm disconnect
+  $iterm connect $net
+  if {$held} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Scan input of a scan cell: SI of a scan flop, or the scan mux's A2 for a flop with
 # asynchronous set and reset
 proc scan_input {inst} {
@@ -239,12 +257,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net $entry_net
     foreach inst $ordered {
       set scan_in [scan_input $inst]
-      $scan_in disconnect
-      $scan_in connect $net
+      connect_scan_input $scan_in $net
       set net [scan_output_net $inst]
     }
-    $exit_stop disconnect
-    $exit_stop connect $net
+    connect_scan_input $exit_stop $net
     foreach buffer [lreverse $hop_buffers] {
       incr removed [remove_if_unloaded $buffer]
     }

@@ -10,6 +10,24 @@ foreach blockage [$block getBlockages] {
   $blockage setSoft
 }
 
+# A scan input of a don't-touch cell (a spare flop) is rewired with the mark lifted for
+# that one edit; a chain's last stop may be a port
+proc connect_scan_input {iterm net} {
+  set held 0
+  if {[$iterm getTypeName] eq "dbITerm"} {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+  }
+  if {$held} {
+    $inst setDoNotTouch 0
+  }
+  $iterm disconnect
+  $iterm connect $net
+  if {$held} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Clock port behind a clock pin, through clock gates and buffers
 proc clock_root {iterm} {
   set net [$iterm getNet]
@@ -149,8 +167,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
       set net $latched
       incr lockups
     }
-    $scan_in_pin disconnect
-    $scan_in_pin connect $net
+    connect_scan_input $scan_in_pin $net
     set net [output_net $scan_out_pin]
     set previous $cell
   }

@@ -27,7 +27,7 @@ FLOW_KEEP = $(foreach file,$(FLOW_INPUTS),-o $(file))
 # the scan enable, so that it gets a buffer tree and the shift paths get hold repair.
 # A new input or script removes the first database, and every later stage follows.
 $(BUILD)/stamps/place.sha: $(PNR_NETLIST) FORCE
-	@scripts/content_stamp.sh $@ $(PNR_NETLIST) $(FUNC_SDC_FILES) flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_insert.tcl flow/scan_stitch.tcl
+	@scripts/content_stamp.sh $@ $(PNR_NETLIST) $(FUNC_SDC_FILES) flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_insert.tcl flow/spares.tcl flow/scan_stitch.tcl
 
 $(PNR_RESULTS)/inputs.stamp: $(BUILD)/stamps/place.sha
 	mkdir -p $(@D)

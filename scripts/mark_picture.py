@@ -5,7 +5,8 @@ scripts/picture.tcl wrote, so that a handful of small cells shows on a whole die
 
 The picture is an 8-bit RGB or RGBA PNG drawn over exactly the area that the first line
 of BOXES gives ("area x0 y0 x1 y1 microns_per_pixel"); every other line is
-"cell x0 y0 x1 y1" in microns."""
+"cell x0 y0 x1 y1" in microns, or "island x0 y0 x1 y1" for a group of cells, which gets a
+wider ring of its own colour, or "centre x y" for a cross at a point."""
 
 import struct
 import sys
@@ -16,6 +17,9 @@ import numpy
 RING = 6
 THICKNESS = 4
 COLOUR = (255, 255, 0)
+ISLAND_RING = 12
+ISLAND_COLOUR = (255, 0, 255)
+CROSS = 14
 
 
 def read_png(path):
@@ -98,22 +102,40 @@ def main():
     left, bottom, right, top, scale = map(float, lines[0][1:6])
     if abs((right - left) / scale - width) > 1 or abs((top - bottom) / scale - height) > 1:
         raise SystemExit(f"{picture}: {width} x {height} pixels do not cover the area at {scale} um a pixel")
-    cells = [list(map(float, line[1:5])) for line in lines[1:] if line[0] == "cell"]
-    if not cells:
-        raise SystemExit(f"{boxes_path}: no cell")
-    for x0, y0, x1, y1 in cells:
-        column0 = int((x0 - left) / scale) - RING
-        column1 = int((x1 - left) / scale) + RING
-        row0 = int((top - y1) / scale) - RING
-        row1 = int((top - y0) / scale) + RING
+    marks = {"cell": [], "island": [], "centre": []}
+    for line in lines[1:]:
+        size = {"cell": 5, "island": 5, "centre": 3}.get(line[0])
+        if size is None or len(line) != size:
+            raise SystemExit(f"{boxes_path}: no mark in '{' '.join(line)}'")
+        marks[line[0]].append(list(map(float, line[1:])))
+    if not any(marks.values()):
+        raise SystemExit(f"{boxes_path}: nothing to mark")
+
+    def ring(x0, y0, x1, y1, margin, colour):
+        column0 = int((x0 - left) / scale) - margin
+        column1 = int((x1 - left) / scale) + margin
+        row0 = int((top - y1) / scale) - margin
+        row1 = int((top - y0) / scale) + margin
         column0, row0 = max(column0, 0), max(row0, 0)
         column1, row1 = min(column1, width - 1), min(row1, height - 1)
-        image[row0:row0 + THICKNESS, column0:column1 + 1, :3] = COLOUR
-        image[row1 - THICKNESS + 1:row1 + 1, column0:column1 + 1, :3] = COLOUR
-        image[row0:row1 + 1, column0:column0 + THICKNESS, :3] = COLOUR
-        image[row0:row1 + 1, column1 - THICKNESS + 1:column1 + 1, :3] = COLOUR
+        image[row0:row0 + THICKNESS, column0:column1 + 1, :3] = colour
+        image[row1 - THICKNESS + 1:row1 + 1, column0:column1 + 1, :3] = colour
+        image[row0:row1 + 1, column0:column0 + THICKNESS, :3] = colour
+        image[row0:row1 + 1, column1 - THICKNESS + 1:column1 + 1, :3] = colour
+
+    for x0, y0, x1, y1 in marks["island"]:
+        ring(x0, y0, x1, y1, ISLAND_RING, ISLAND_COLOUR)
+    for x, y in marks["centre"]:
+        column = int((x - left) / scale)
+        row = int((top - y) / scale)
+        half = THICKNESS // 2
+        image[max(row - half, 0):row + half, max(column - CROSS, 0):column + CROSS + 1, :3] = ISLAND_COLOUR
+        image[max(row - CROSS, 0):row + CROSS + 1, max(column - half, 0):column + half, :3] = ISLAND_COLOUR
+    for x0, y0, x1, y1 in marks["cell"]:
+        ring(x0, y0, x1, y1, RING, COLOUR)
     write_png(out, image)
-    print(f"{len(cells)} cells marked on {out}")
+    counts = ", ".join(f"{len(found)} {kind}s" for kind, found in marks.items() if found)
+    print(f"{counts} marked on {out}")
 
 
 if __name__ == "__main__":

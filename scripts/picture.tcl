@@ -1,5 +1,6 @@
 # Picture of a layout from its DEF, supplies hidden; clock nets alone with PICTURE_CLOCK,
-# and the boxes of the cells that match PICTURE_MARK written out to be marked
+# and the boxes of the cells that match PICTURE_MARK, or those that PICTURE_MARK_FILE
+# lists, written out to be marked
 set platform $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $platform/asap7_tech_1x_201209.lef
 foreach threshold {R L SL} {
@@ -19,9 +20,10 @@ if {[info exists ::env(PICTURE_CLOCK)]} {
   }
 }
 # Marked cells: the die is drawn over its exact outline, and the cells' boxes in microns go
-# to PICTURE_MARK_BOXES for the marks to be drawn on it
+# to PICTURE_MARK_BOXES for the marks to be drawn on it. PICTURE_MARK_FILE holds more
+# marks, already in microns (cell, island and centre lines).
 set resolution 0.1
-if {[info exists ::env(PICTURE_MARK)]} {
+if {[info exists ::env(PICTURE_MARK)] || [info exists ::env(PICTURE_MARK_FILE)]} {
   set block [ord::get_db_block]
   set unit [expr {double([$block getDbUnitsPerMicron])}]
   set die [$block getDieArea]
@@ -30,17 +32,33 @@ if {[info exists ::env(PICTURE_MARK)]} {
   lappend options -area $area
   set boxes [open $::env(PICTURE_MARK_BOXES) w]
   puts $boxes "area $area $resolution"
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[string match $::env(PICTURE_MARK) [$inst getName]]} {
-      set box [$inst getBBox]
-      puts $boxes "cell [expr {[$box xMin] / $unit}] [expr {[$box yMin] / $unit}] [expr {[$box xMax] / $unit}] [expr {[$box yMax] / $unit}]"
-      incr count
+  if {[info exists ::env(PICTURE_MARK)]} {
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[string match $::env(PICTURE_MARK) [$inst getName]]} {
+        set box [$inst getBBox]
+        puts $boxes "cell [expr {[$box xMin] / $unit}] [expr {[$box yMin] / $unit}] [expr {[$box xMax] / $unit}] [expr {[$box yMax] / $unit}]"
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error "no cell matches $::env(PICTURE_MARK)"
+    }
+  }
+  if {[info exists ::env(PICTURE_MARK_FILE)]} {
+    set stream [open $::env(PICTURE_MARK_FILE)]
+    set count 0
+    foreach line [split [read $stream] \n] {
+      if {[string trim $line] ne ""} {
+        puts $boxes $line
+        incr count
+      }
+    }
+    close $stream
+    if {$count == 0} {
+      error "nothing to mark in $::env(PICTURE_MARK_FILE)"
     }
   }
   close $boxes
-  if {$count == 0} {
-    error "no cell matches $::env(PICTURE_MARK)"
-  }
 }
 save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)

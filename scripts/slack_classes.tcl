@@ -78,6 +78,10 @@ proc path_class {path} {
   if {$start_lane ne "" && $start_lane eq [loop_lane $end_name] && [regexp {\.sum_q[_\[$]} $end_name]} {
     return loop
   }
+  if {([string match u_row_store.g_channel* $start_name] || [string match u_row_store.held_record* $start_name])
+      && [string match u_row_store.* $end_name]} {
+    return stale_record
+  }
   if {[string match */ENA $end_name]} {
     return clock_gate
   }
@@ -102,7 +106,7 @@ proc path_class {path} {
   return "other"
 }
 
-set classes {loop estimate row_search sram_read sram_write port clock_gate crossing lane other}
+set classes {loop stale_record estimate row_search sram_read sram_write port clock_gate crossing lane other}
 set paths [find_timing_paths -path_delay $delay -group_path_count $path_limit \
   -endpoint_path_count 1 -sort_by_slack]
 set list_limit 25
@@ -140,15 +144,15 @@ set header [format "%s slack by class on %s at %s, %s clocks, %s; %d endpoints r
 puts $header
 set stream [open $report_file w]
 puts $stream $header
-set line [format "%-11s %9s %9s %11s %10s  %s" class endpoints failing tns_ps worst_ps "worst path"]
+set line [format "%-12s %9s %9s %11s %10s  %s" class endpoints failing tns_ps worst_ps "worst path"]
 puts $line
 puts $stream $line
 foreach class $classes {
   if {![dict exists $worst $class]} {
-    set line [format "%-11s %9d %9s %11s %10s  -" $class 0 - - -]
+    set line [format "%-12s %9d %9s %11s %10s  -" $class 0 - - -]
   } else {
     set path [dict get $worst $class]
-    set line [format "%-11s %9d %9d %11.1f %10.1f  %s -> %s" $class [dict get $count $class] \
+    set line [format "%-12s %9d %9d %11.1f %10.1f  %s -> %s" $class [dict get $count $class] \
       [dict get $failing $class] [dict get $total $class] [get_property $path slack] \
       [plain [get_full_name [get_property $path startpoint]]] [plain [get_full_name [get_property $path endpoint]]]]
   }

@@ -1,0 +1,354 @@
+# Spare cells: islands on a regular grid over the standard-cell area, and three more beside
+# the row store, the row search and the configuration registers. They are placed and fixed
+# before global placement, so that the placer plans around them, and marked don't-touch,
+# so that no repair step sizes, moves or removes them.
+#
+# An island's combinational spares have every input on the island's tie cells and their
+# outputs open. Its spare flops are live scan flops: clock from the core clock's net, scan
+# enable from scan_en, D from the flop's own output through an inverter of its own, and the
+# scan input left to the stitching, which puts them on the chains by location. The spare
+# clock gate takes its clock from the core clock's net, its test enable from scan_en and
+# its enable from the island's first spare flop.
+#
+# Names: spare_cCrR_ for the grid island in column C and row R, spare_cCrRx_ for an extra
+# island whose centre lies in that grid cell; then the cell's function and its number.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# The flow sources this file inside a procedure, and the procedures below share these
+global keepouts free_x0 free_y0 free_x1 free_y1 segments occupied rows row_height
+
+# Grid and the extra islands. The extra islands stand at the mean place of each unit's
+# cells in the placement of release 1.2 (run record of the fold): the row store at
+# (173.6, 77.6) um, the row search at (131.2, 67.0) and the configuration registers at
+# (80.7, 59.9).
+# Nine columns, 20.4 um apart, and five rows, 26.0 um apart. With eight columns the
+# corners between the histogram banks and the core's south and north edges, where the
+# scan ports' buffers stand, lay up to 20.2 um from the nearest centre.
+set grid_columns 9
+set grid_rows 5
+set extra_islands {
+  {row_store 173.6 77.6}
+  {row_search 131.2 67.0}
+  {config 80.7 59.9}
+}
+# Keep-outs: a macro's halo, with the hold-buffer band before its pins, and the strips of
+# port buffers along the core's edges
+set macro_keepout 3.0
+set edge_keepout 4.0
+
+# Cells of an island, in the order they are laid: function, master, count
+set island_cells {
+  {nand2 NAND2x1_ASAP7_75t_L 3}
+  {nor2 NOR2x1_ASAP7_75t_L 3}
+  {inv INVx2_ASAP7_75t_L 2}
+  {buf BUFx2_ASAP7_75t_L 1}
+  {aoi21 AOI21x1_ASAP7_75t_L 1}
+  {oai21 OAI21x1_ASAP7_75t_L 1}
+  {aoi22 AOI22x1_ASAP7_75t_L 1}
+  {oai22 OAI22x1_ASAP7_75t_L 1}
+  {xor2 XOR2x1_ASAP7_75t_L 1}
+  {maj MAJx2_ASAP7_75t_L 1}
+  {flop SDFHx1_ASAP7_75t_R 2}
+  {hold INVx1_ASAP7_75t_R 2}
+  {gate ICGx1_ASAP7_75t_R 1}
+  {tielo TIELOx1_ASAP7_75t_L 1}
+  {tiehi TIEHIx1_ASAP7_75t_L 1}
+}
+# Inputs of these functions go to the tie-high cell, the rest to the tie-low cell
+set tied_high {nand2 aoi21 aoi22}
+# Rows an island spans, centred on its centre
+set island_rows 4
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set core [$block getCoreArea]
+set core_x0 [$core xMin]
+set core_y0 [$core yMin]
+set core_x1 [$core xMax]
+set core_y1 [$core yMax]
+
+# Keep-out boxes: macros with their halo, and the hard blockages of the floorplan
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    set halo [um $macro_keepout]
+    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set edge [um $edge_keepout]
+set free_x0 [expr {$core_x0 + $edge}]
+set free_y0 [expr {$core_y0 + $edge}]
+set free_x1 [expr {$core_x1 - $edge}]
+set free_y1 [expr {$core_y1 - $edge}]
+
+proc inside_keepout {x y} {
+  foreach box $::keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return $box
+    }
+  }
+  return ""
+}
+
+# A centre inside a keep-out moves to the nearest free point, out of the box's nearest
+# side; a centre in an edge strip moves inwards
+proc free_centre {x y} {
+  for {set tries 0} {$tries < 8} {incr tries} {
+    set x [expr {max($::free_x0, min($::free_x1, $x))}]
+    set y [expr {max($::free_y0, min($::free_y1, $y))}]
+    set box [inside_keepout $x $y]
+    if {$box eq ""} {
+      return [list $x $y]
+    }
+    lassign $box x0 y0 x1 y1
+    set margin [um 0.5]
+    set moves {}
+    lappend moves [list [expr {$x - $x0}] [expr {$x0 - $margin}] $y]
+    lappend moves [list [expr {$x1 - $x}] [expr {$x1 + $margin}] $y]
+    lappend moves [list [expr {$y - $y0}] $x [expr {$y0 - $margin}]]
+    lappend moves [list [expr {$y1 - $y}] $x [expr {$y1 + $margin}]]
+    set best ""
+    foreach move [lsort -integer -index 0 $moves] {
+      lassign $move distance new_x new_y
+      if {$new_x >= $::free_x0 && $new_x <= $::free_x1 && $new_y >= $::free_y0 && $new_y <= $::free_y1} {
+        set best [list $new_x $new_y]
+        break
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 760 "No free place for a spare island near ($x, $y)"
+    }
+    lassign $best x y
+  }
+  utl::error FLW 761 "No free place for a spare island near ($x, $y)"
+}
+
+# Centres
+set islands {}
+set column_pitch [expr {double($core_x1 - $core_x0) / $grid_columns}]
+set row_pitch [expr {double($core_y1 - $core_y0) / $grid_rows}]
+for {set row 0} {$row < $grid_rows} {incr row} {
+  for {set column 0} {$column < $grid_columns} {incr column} {
+    set x [expr {round($core_x0 + ($column + 0.5) * $column_pitch)}]
+    set y [expr {round($core_y0 + ($row + 0.5) * $row_pitch)}]
+    lassign [free_centre $x $y] x y
+    lappend islands [list "c${column}r${row}" $x $y grid]
+  }
+}
+foreach extra $extra_islands {
+  lassign $extra unit x_um y_um
+  set x [um $x_um]
+  set y [um $y_um]
+  set column [expr {int(($x - $core_x0) / $column_pitch)}]
+  set row [expr {int(($y - $core_y0) / $row_pitch)}]
+  lassign [free_centre $x $y] x y
+  lappend islands [list "c${column}r${row}x" $x $y $unit]
+}
+
+# Rows by their origin's y: a row is cut into segments at macros, each with its stretch
+set site_width 0
+set row_height 0
+set segments [dict create]
+set row_orient [dict create]
+foreach db_row [$block getRows] {
+  lassign [$db_row getOrigin] row_x row_y
+  set site_width [[$db_row getSite] getWidth]
+  set row_height [[$db_row getSite] getHeight]
+  dict lappend segments $row_y [list $row_x [expr {$row_x + [$db_row getSiteCount] * [$db_row getSpacing]}]]
+  dict set row_orient $row_y [$db_row getOrient]
+}
+set rows [lsort -integer [dict keys $segments]]
+
+proc in_segment {row_y x0 x1} {
+  foreach segment [dict get $::segments $row_y] {
+    lassign $segment a b
+    if {$x0 >= $a && $x1 <= $b} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Occupied stretches of each row: fixed cells (taps, macros) and hard blockages
+set occupied [dict create]
+proc occupy {x0 y0 x1 y1} {
+  foreach row_y $::rows {
+    if {$row_y + $::row_height > $y0 && $row_y < $y1} {
+      dict lappend ::occupied $row_y [list $x0 $x1]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER PLACED}} {
+    set box [$inst getBBox]
+    occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    set box [$blockage getBBox]
+    occupy [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+proc free_at {row_y x0 x1} {
+  if {![dict exists $::occupied $row_y]} {
+    return 1
+  }
+  foreach span [dict get $::occupied $row_y] {
+    lassign $span a b
+    if {$x0 < $b && $a < $x1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Net of an island, made once
+proc island_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$clock_net eq "NULL" || $scan_enable eq "NULL"} {
+  utl::error FLW 762 "The clock or the scan enable port has no net"
+}
+
+set created 0
+foreach island $islands {
+  lassign $island id centre_x centre_y kind
+  set prefix "spare_${id}"
+
+  # Cells of the island and their widths
+  set cells {}
+  foreach entry $island_cells {
+    lassign $entry function master_name count
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      utl::error FLW 763 "No master $master_name for the spare cells"
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      lappend cells [list "${prefix}_${function}${i}" $function $master]
+    }
+  }
+
+  # Rows nearest the centre, and a share of the cells each, laid from the centre outwards
+  set nearest [lsort -integer -index 1 [lmap row_y $rows {list $row_y [expr {abs($row_y + $row_height / 2 - $centre_y)}]}]]
+  set island_row_list [lsort -integer [lmap pair [lrange $nearest 0 [expr {$island_rows - 1}]] {lindex $pair 0}]]
+  set per_row [expr {int(ceil(double([llength $cells]) / $island_rows))}]
+  set index 0
+  foreach row_y $island_row_list {
+    set orient [dict get $row_orient $row_y]
+    set row_cells [lrange $cells $index [expr {$index + $per_row - 1}]]
+    incr index $per_row
+    set width 0
+    foreach cell $row_cells {
+      incr width [[lindex $cell 2] getWidth]
+    }
+    # First free stretch for the row's cells, searched outwards from the centre
+    set start [expr {$centre_x - $width / 2}]
+    set row_x0 [lindex [lindex [dict get $segments $row_y] 0] 0]
+    set start [expr {$row_x0 + (($start - $row_x0) / $site_width) * $site_width}]
+    set placed_at ""
+    for {set step 0} {$step < 400} {incr step} {
+      foreach sign {1 -1} {
+        set x [expr {$start + $sign * $step * $site_width}]
+        if {![in_segment $row_y $x [expr {$x + $width}]]} {
+          continue
+        }
+        if {[free_at $row_y $x [expr {$x + $width}]]} {
+          set placed_at $x
+          break
+        }
+      }
+      if {$placed_at ne ""} {
+        break
+      }
+    }
+    if {$placed_at eq ""} {
+      utl::error FLW 764 "No free stretch for island $id in the row at y [expr {double($row_y) / $dbu}]"
+    }
+    set x $placed_at
+    foreach cell $row_cells {
+      lassign $cell name function master
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setOrient $orient
+      $inst setLocation $x $row_y
+      $inst setPlacementStatus FIRM
+      incr x [$master getWidth]
+      incr created
+    }
+    dict lappend occupied $row_y [list $placed_at $x]
+  }
+
+  # Connections
+  set low [island_net "${prefix}_zero"]
+  set high [island_net "${prefix}_one"]
+  [[$block findInst "${prefix}_tielo0"] findITerm L] connect $low
+  [[$block findInst "${prefix}_tiehi0"] findITerm H] connect $high
+  foreach cell $cells {
+    lassign $cell name function
+    if {$function in {flop hold gate tielo tiehi}} {
+      continue
+    }
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect [expr {$function in $tied_high ? $high : $low}]
+      }
+    }
+  }
+  for {set i 0} {$i < 2} {incr i} {
+    set flop [$block findInst "${prefix}_flop${i}"]
+    set hold [$block findInst "${prefix}_hold${i}"]
+    set q [island_net "${prefix}_flop${i}_qn"]
+    set d [island_net "${prefix}_flop${i}_d"]
+    [$flop findITerm CLK] connect $clock_net
+    [$flop findITerm SE] connect $scan_enable
+    [$flop findITerm QN] connect $q
+    [$hold findITerm A] connect $q
+    [$hold findITerm Y] connect $d
+    [$flop findITerm D] connect $d
+    $d setDoNotTouch 1
+  }
+  set gate [$block findInst "${prefix}_gate0"]
+  [$gate findITerm CLK] connect $clock_net
+  [$gate findITerm SE] connect $scan_enable
+  [$gate findITerm ENA] connect [$block findNet "${prefix}_flop0_qn"]
+  $low setDoNotTouch 1
+  $high setDoNotTouch 1
+  foreach cell $cells {
+    [$block findInst [lindex $cell 0]] setDoNotTouch 1
+  }
+
+  puts [format "Spare island %s (%s) at (%.2f, %.2f) um" $id $kind \
+    [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
+}
+puts "Spares: [llength $islands] islands, $created cells"
+
+# The plan, for the spare report: each island's centre, and each cell's master and place
+set plan [open $::env(RESULTS_DIR)/spares_plan.tsv w]
+foreach island $islands {
+  lassign $island id centre_x centre_y kind
+  puts $plan [join [list island "spare_${id}" $kind $centre_x $centre_y] \t]
+}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    puts $plan [join [list cell [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]] \t]
+  }
+}
+close $plan
