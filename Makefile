@@ -105,7 +105,7 @@ ci:
 # for the grade given or for both. Both grades' layouts run side by side with half the
 # threads each, and their sign-off runs one after the other, since a whole run takes most
 # of the memory. The last line counts every grade's checks.
-SIGNOFF_STEPS = signoff-run check-views clock-report cell-mix loop-report-final scan-sim xcheck spare-report
+SIGNOFF_STEPS = signoff-run check-views compare-views clock-report cell-mix loop-report-final scan-sim xcheck spare-report
 
 # SIGNOFF_ARGS passes --record or --release to the sign-off command
 SIGNOFF_ARGS ?=

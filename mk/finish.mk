@@ -175,3 +175,17 @@ sram-checks: final
 	    RUN_LOG_NAME_STEM=sram_checks_$$corner CORNERS=$$corner || exit 1; \
 	done
 	cat $(PNR_DIR)/reports/asap7/rcmd/base/sram_checks_slow.rpt $(PNR_DIR)/reports/asap7/rcmd/base/sram_checks_fast.rpt
+
+# Views against release 1.2's: the abstract by its digest, the Liberty pins' timing by the
+# table kept in views/. views-reference writes that table from a release's own views
+# folder (REFERENCE_VIEWS, and REFERENCE_COMMIT for its header).
+VIEWS_REFERENCE_DIR = views/release_1_2/grade_$(GRADE)
+
+.PHONY: compare-views views-reference
+
+compare-views: views
+	$(PYTHON) scripts/view_reference.py check --views $(FINAL_DIR) --reference $(VIEWS_REFERENCE_DIR)
+
+views-reference:
+	$(PYTHON) scripts/view_reference.py write --views $(or $(REFERENCE_VIEWS),$(error REFERENCE_VIEWS names the release's views folder)) \
+	  --commit $(or $(REFERENCE_COMMIT),$(error REFERENCE_COMMIT names the release's commit)) --out $(VIEWS_REFERENCE_DIR)
