@@ -440,3 +440,91 @@ as follows.
      - every class of path is read again after the ECO at both grades and must stay above
        the decision rule's bar. The run record gives the class table before and after.
      - slack by class on both ECO databases (run record *ECO 1*)
+
+
+Review of the release 2.0 plan
+------------------------------
+
+The plan for release 2.0 (specification, *Spare cells*) was read against the requirements
+and against the project as it stood at release 1.2, before the islands were built. Five
+findings were serious and three minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 27 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Spare flops with a tied clock, scan enable and scan input, kept off the chains,
+       break the scan flow. Scan insertion stops on a scan flop that already exists,
+       stitching stops on a flop whose clock is neither ``clk`` nor ``hclk``, the
+       floorplan check reports a scan enable not on ``scan_en``, and the shift simulation,
+       which counts every flop, expects equal chains and fails all sixteen.
+     - serious
+     - spare flops are live scan flops, inserted after the scan swap: clock from the
+       tree, scan enable from ``scan_en``, stitched by location, D from their own inverted
+       output. The chains are 865 flops each.
+     - floorplan check (865 in each chain) and scan shift simulation at both grades (run
+       records *Release 2.0 sources and spare islands* and *Release 2.0 closure*)
+   * - S2
+     - A tied clock leaves a register unclocked, and its D, scan input and enable pins,
+       and the spare clock gate's enable, become unconstrained endpoints. Sign-off's
+       ``constrained`` check fails, and the stitching step's own unconstrained-endpoint
+       check stops the flow. No timing exception is a sound way out.
+     - serious
+     - as S1. Every spare pin with a timing check is clocked and timed, and the spare
+       gate's enable comes from a spare flop.
+     - the stitching step's check at both grades, sign-off ``constrained`` and ``slack``
+       (run record *Release 2.0 closure*)
+   * - S3
+     - A later metal-only ECO that used an unscanned spare flop would leave it off the
+       chains, so the block would no longer be full scan. A check that left spares out by
+       name would still report every flop on a chain.
+     - serious
+     - spare flops are on the chains from the start, so an ECO rewires only D and the
+       output. The project's checks exclude nothing by name, only by connection.
+     - scan shift simulation and spare report at both grades
+   * - S4
+     - The lock still held the ECO 1 levels' limits, so removing those levels would fail
+       the lock check. The plan's "release 1.2's bench" read as the bench patch of
+       97bb4e0, which lacks the later checks of the window's edge for rule-2 rows and the
+       four-channel part that catches a valid-bit mutant.
+     - serious
+     - the locked bench is the patched bench of f190765, and the ECO 1 levels' limits left
+       the lock. The fold, the new bench and the removal landed in one commit (bfad744).
+       Earlier releases are rebuilt from their own commits in a fresh clone.
+     - lock check; bench, coverage and mutants at both grades
+   * - S5
+     - The ECO 1 patch computes the row distance after the channel's open-row select, the
+       form that missed setup by 98 ps in ECO 1's first attempt, and the period at
+       1.1 GHz is 91 ps shorter.
+     - serious
+     - the folded RTL computes each channel's late bit from its own open-row flops and
+       picks one at the end. It was proved equal to the patched row store, and the
+       stale-record paths are a class of the slack table.
+     - equivalence of the folded and the patched ``row_store``; slack by class at both
+       grades
+   * - S6
+     - Rows recorded from the release build would come after the release run, which
+       compares against the rows already committed.
+     - minor
+     - the rows are recorded from the closure build and committed before the release run.
+     - record check of the release run (run record *Release 2.0*)
+   * - S7
+     - A 20 um bar needs its distance defined, and a grid point dropped near a macro leaves
+       a gap that fails it.
+     - minor
+     - straight-line distance from a cell's centre to an island centre. Grid points near
+       macros move and are not dropped, and the grid has nine columns, since eight left
+       the bank corners at the core's south and north edges without margin.
+     - spare report at both grades
+   * - S8
+     - ECO 1's fault entry is built from the patches, which leave ``main``.
+     - minor
+     - a fault entry plants release 1.1's stale rule in the folded RTL, and the bench must
+       fail on it.
+     - sign-off ``faults`` at both grades

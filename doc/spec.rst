@@ -210,8 +210,8 @@ Lookahead store
 ``row_store`` holds one record per row in the row SRAM, at entry ``row[7:0]`` in
 one-channel mode and ``{channel, row[5:0]}`` in four-channel mode, behind a one-entry
 input register. Beside it, each channel keeps the number of its last opened row and
-whether the search has looked up the row after it. In release 1.2, once its channel has
-opened a row, a record is late when its distance ``d = (row - open row) mod 256`` is 0, or
+whether the search has looked up the row after it. Since release 1.2, once its channel
+has opened a row, a record is late when its distance ``d = (row - open row) mod 256`` is 0, or
 1 after that lookup, or 128 to 255. A late record is dropped from the input register and
 sets ``STATUS.la_stale``. The distance is an 8-bit subtraction in both modes, so
 one-channel sources can lead by at most 127 rows, and four-channel sources keep a ring of
@@ -220,6 +220,13 @@ more rows late was kept as one up to a ring early and used 256 rows later, and a
 one-channel source could lead by 255 rows. The open row moves two edges after a row's
 first beat is taken. The interface, *Lookahead record*, gives the rule at the ports with
 that edge.
+
+Each channel's late bit is the top bit of ``d`` taken from that channel's own open-row
+flops, and the held record's channel picks one of the four at the end. Release 1.2 made
+the same rule by ECO with that structure. Taking ``d`` after the channel's select puts a
+select and a subtraction in series, which missed setup by 98 ps in ECO 1's first attempt
+on release 1.1, and release 2.0's RTL was proved equal to release 1.2's patched row store
+(run record *Release 2.0 sources and spare islands*).
 
 The histogram lane
 ------------------
@@ -524,8 +531,8 @@ figures leave out.
 Scan
 ----
 
-Every flop is a mux-D scan flop (``SDFH*``), in 16 chains of 859 flops stitched by
-location after global placement. Once the clock tree is built, each chain is put in
+Every flop is a mux-D scan flop (``SDFH*``), in 16 chains of 864 or 865 flops stitched
+by location after global placement, the spare flops among them (*Spare cells*). Once the clock tree is built, each chain is put in
 order of its clock leaves, so that neighbours in a chain mostly share a leaf net. A
 shift path between two leaves sees the OCV derate on both unshared clock branches, and
 had about 11 ps less hold slack than one inside a leaf. A chain that passes from ``hclk`` flops to ``clk`` flops
@@ -539,6 +546,84 @@ shifts: a reset held low stops the two chains that pass through the synchronizer
 two clocks are driven in phase, and the lockup latches cover ``hclk`` arriving up to half
 a period early. ASAP7's scan flop has only an inverting output, so a chain of odd length
 inverts its data; the project's chain trace reports each chain's length and inversion.
+
+Spare cells
+-----------
+
+From release 2.0 the block carries islands of spare cells, so that a later fix can be
+made in the metal and via layers alone. There are 48 islands of 22 cells. Forty-five
+stand on a grid of 9 columns and 5 rows over the core, 20.4 um apart in x and 26.0 um in
+y, and three more stand at the mean place of the row store, the row search and the
+configuration registers in release 1.2's placement, the units whose control logic is
+the most likely to need a fix. A grid point inside a macro, its halo and the 3 um band
+in front of its pins moves to the nearest free place beside it. With eight columns the
+corners between the histogram banks and the south and north core edges, where the scan
+ports' buffers stand, lay up to 20.2 um from the nearest island, so the grid has nine.
+Every placed standard cell then has an island centre within 20 um in a straight line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per island
+     - name
+   * - ``NAND2x1``, ``NOR2x1`` (LVT)
+     - 3 each
+     - ``nand2``, ``nor2``
+   * - ``INVx2``, ``BUFx2`` (LVT)
+     - 2, 1
+     - ``inv``, ``buf``
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1`` (LVT)
+     - 1 each
+     - ``aoi21``, ``oai21``, ``aoi22``, ``oai22``
+   * - ``XOR2x1``, ``MAJx2`` (LVT)
+     - 1 each
+     - ``xor2``, ``maj``
+   * - ``SDFHx1`` (RVT), the design's own scan flop
+     - 2
+     - ``flop``
+   * - ``INVx1`` (RVT), one for each spare flop
+     - 2
+     - ``hold``
+   * - ``ICGx1`` (RVT), the design's own clock gate
+     - 1
+     - ``gate``
+   * - ``TIELOx1``, ``TIEHIx1`` (LVT)
+     - 1 each
+     - ``tielo``, ``tiehi``
+
+An instance is named ``spare_cCrR_`` for the grid island in column C and row R, or
+``spare_cCrRx_`` for an extra island whose centre lies in that grid cell, then the
+cell's name from the table and its number (``spare_c4r2_nand21``). The combinational
+spares are LVT, the fastest threshold that does not count in the SLVT share, since a fix
+is most often made on a path that has already lost slack.
+
+The spares join the synthesized netlist before layout (``make spare-netlist``), so the
+netlist that layout starts from, and that sign-off's equivalence check compares the final
+netlist with, holds them under their final names. The floorplan marks them don't-touch,
+so no repair step sizes, moves or removes them, and they are placed and fixed before
+global placement, so the placer plans around them. Each
+island has its own tie cells. The combinational spares have every input on them and
+their outputs open. The spare flops are live scan flops. Each takes its clock from the
+core clock's tree and its scan enable from ``scan_en`` like any other flop, holds its
+own value through its ``hold`` inverter (D from its inverted output), and is stitched
+into the chains by location. The spare clock gate takes its clock from the tree, its
+test enable from ``scan_en`` and its enable from the island's first spare flop. So every
+pin with a timing check is timed, the tree builder balances the spares, and the 16
+chains, the clock report and the sign-off checks take them like any other cell. The
+project's checks leave nothing out by name. ``make spare-report`` checks the islands
+against their plan from placement, their ties, clocks, scan enables and chains, and the
+20 um reach, and marks the islands on a picture of the layout.
+
+A metal-only ECO on release 2.0 is a script on the routed database that connects spare
+cells in their places, made as ECO 1 was. The change is a set of patches in ``eco/``
+that apply to a copy of the sources, and it is signed off as a level of its own with the
+grade's locked limits. Its ``[frozen]`` table keeps ports, pins, pin order, outline,
+placement and ``base_layers`` (the same cells in the same places, fill too), so only
+wires, vias and their fill change. A fix that needs a register rewires a spare flop's D
+and output and leaves its clock, scan enable and chain as they are, so the block stays
+full scan. A fix that needs another gating moves the flop's clock to its island's spare
+gate or to a nearby leaf net, and the clock report judges it.
 
 Power and IR drop
 -----------------

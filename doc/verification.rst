@@ -159,24 +159,22 @@ These survive, and no test that we could write from the ports reaches them:
 * a done flag of the row search set at the start of the drain: the result is always
   ready about 20 cycles before the drain would end.
 
-ECO 1 (release 1.2)
--------------------
+Late lookahead records (release 1.2)
+------------------------------------
 
-The released model, bench and cases stay as they are. The patches in ``eco/`` change the
-row store's rule for late lookahead records, the model and the bench's scoreboard with
-it, and ``make eco-src`` applies them to a copy in ``build/eco1_src``, where the patched
-model writes the cases again. They come out equal to the released ones (``make
-eco-cases-check``), since no case offers a record more than two rows ahead of its row.
-The patched model has five more hand-worked tests (``make eco-model-test``, 25 passed):
+Release 1.2 changed the row store's rule for late lookahead records by ECO, with the
+model and the bench's scoreboard patched to match. Release 2.0 folds those patches into
+``model/`` and ``tb/``. The case files did not change, since no case offers a record more
+than two rows ahead of its row. The model has five more hand-worked tests (25 in all):
 records for rows r - 1, r - 2 and r - 128 dropped and r + 2 and r + 127 used, a
 one-channel record 128 rows ahead dropped, the same for each channel in four-channel mode,
 and records kept until a channel's first row, one of them judged again when that row
-opens. Four of the five fail on the released model; the test of r + 2 and r + 127 passes
+opens. Four of the five fail on release 1.1's model; the test of r + 2 and r + 127 passes
 there, as it should.
 
-The patched bench reads its case files from ``+cases_dir`` and adds one run,
-``late_records``. The ECO levels' design descriptions list twelve runs, the bench's
-limit:
+The bench reads its case files from ``+cases_dir`` (``tests/cases`` by default) and has
+one run more than release 1.1's, ``late_records``. The design descriptions list twelve
+runs, the bench's limit:
 
 .. list-table::
    :header-rows: 1
@@ -203,27 +201,27 @@ limit:
    * - ``pairing_reset``
      - after row 3 is discarded and sent again, row 4 uses its record (E2)
 
-Every other run is the released one, the four-channel ring of 64 and the run whose first
-rows are 10 and 20 among them (E1, E3). The workload still gives 7.9936 coefficients a
-cycle and 120 cycles of row-QP latency. The twelve runs simulate 872 us against the
-released eleven's 801 us. In the sign-off's bench check they took 38.5 s on a quiet
-machine, against 37.9 s for the released eleven under the same load, and 44.7 s at
-1.0 GHz and 36.3 s at 1.1 GHz with other jobs running. Over 40 s the sign-off notes that
-gate-level runs and mutants grow slow.
+Every other run is release 1.1's, the four-channel ring of 64 and the run whose first rows
+are 10 and 20 among them (E1, E3). The workload still gives 7.9936 coefficients a
+cycle and 120 cycles of row-QP latency. The twelve runs simulate 872 us against release
+1.1's eleven's 801 us. In the sign-off's bench check they took 38.5 s on a quiet machine
+in release 1.2's work, and 42 s at 1.0 GHz with a layout and a sign-off run beside them in
+release 2.0's. Over 40 s the sign-off notes that gate-level runs and mutants grow slow.
 
-Mutants on the patched copy: 28 of 30 caught in the main draw and 19 of 20 in the
-control draw, with lines at 99.8% and branches at 98.7%. A mutant that set a valid bit of
+Mutants in release 1.2's work, on the patched copy: 28 of 30 caught in the main draw and
+19 of 20 in the control draw, with lines at 99.8% and branches at 98.7%. A mutant that set a valid bit of
 word 9 of the row store when its record was used survived a first version of the run,
 whose four-channel part started at row 100 of channel 2 and so never reused that word's
 entries. It is caught now that the part starts at row 144. The three that survive are the
 released ones below.
-On the released row store the new and changed checks fail as they should:
+On release 1.1's row store the new and changed checks fail as they should:
 ``late_records`` with 59 failures, the first ``record for row 199 of channel 0, 255 rows
 ahead of open row 200: kept, expected dropped with la_stale``, and ``lookahead`` with 4,
-the first ``record 128 rows ahead of open row 140 not dropped with la_stale``. The
-sign-off configurations of the ECO levels plant the released row store in a copy
-(``eco/faults/released_row_store.patch``) and require the bench to fail there, which it
-did. ``pairing_reset`` passes on the released row store, since E2 concerns a flush that
+the first ``record 128 rows ahead of open row 140 not dropped with la_stale``. Both
+grades' sign-off configurations plant release 1.1's stale rule in a copy of the RTL
+(``tests/faults/stale_rule_1_1.patch``) and require the bench to fail there. It did, in
+the lookahead run (run record *Release 2.0 sources and spare islands*).
+``pairing_reset`` passes on release 1.1's row store, since E2 concerns a flush that
 the ECO left out. It fails on a copy that clears a channel's valid bits when a row opens
 out of sequence (``row 4 did not use its record after row 3 was sent again``). A copy
 whose window moves one edge early, and one whose rule-2 lookup comes a cycle late, fail
@@ -231,7 +229,7 @@ the window-edge and rule-2 checks.
 
 The scoreboard judges a held record again only at a channel's first row and after each
 lookup, where the store judges it every cycle. The two agree for sources that number rows
-without gaps, and no run has a gap. The released check of the rule-1 lookup deadline
+without gaps, and no run has a gap. Release 1.1's check of the rule-1 lookup deadline
 finds the deadline by search and does not compare it with the interface's 15 cycles; the
 rule-2 check does.
 
@@ -253,7 +251,7 @@ Own checks
      - swapped chains, a cut chain, swapped outputs, a bypassed lockup latch
    * - ``make check-floorplan``
      - starting utilization, halos, pin sides, macro orientation, 16 chains of
-       near-equal length, routing layers
+       near-equal length with every scan cell on one, routing layers
      - a macro turned R90 and one scan input cut
    * - ``make loop-report``, ``loop-report-final``
      - every path of the eight forwarding loops with its slack, none negative, no
@@ -284,6 +282,34 @@ Own checks
        ``hclk``, a 3-bit ``blk_size`` in a copy of the RTL, a constraint file with a
        ``source`` line, a ``VDD`` strap moved by 1 um, and the sign-off figure of
        ``coef_ready`` changed to 150 ps
+
+The table above goes on with the two checks that release 2.0 added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it holds
+     - seen to fail on
+   * - ``make spare-report``
+     - every spare cell of the 48 islands present, fixed, don't-touch, of its planned
+       master and at its planned place; combinational spares on their island's ties with
+       open outputs; spare flops clocked from ``clk``, enabled from ``scan_en``, holding
+       through their own inverter (repair's buffers and inverter pairs allowed) and on a
+       chain; spare clock gates clocked from ``clk``,
+       enabled from a spare flop, with open outputs; every placed standard cell with a
+       signal pin within 20 um of an island centre
+     - a copy of the placed database with a spare moved by 2.16 um and a spare input moved
+       onto ``scan_en`` (``SPARE FAIL 2 findings``), a 5 um bar, and a copy with one
+       more inverter before a ``hold`` inverter (``SPARE FAIL 1 findings``); by hand, an unfixed,
+       a resized and a missing spare, a spare output in use, a spare flop's clock on
+       ``hclk``, a cut chain, and a bad line in the plan
+   * - ``make compare-views``
+     - the abstract's digest equal to release 1.2's, every pin of release 1.2's Liberty
+       models present; the pins whose timing moved by more than 0.5 ps, or whose arcs
+       changed in kind or clock or are now present on one side only, are listed
+     - a copy of the views with the abstract's size changed and ``la_ready`` renamed in
+       the SS model (``VIEWS REFERENCE FAIL 3 findings``)
 
 Not covered
 -----------

@@ -1,17 +1,8 @@
-# Spare cells: islands on a regular grid over the standard-cell area, and three more beside
-# the row store, the row search and the configuration registers. They are placed and fixed
-# before global placement, so that the placer plans around them, and marked don't-touch,
-# so that no repair step sizes, moves or removes them.
-#
-# An island's combinational spares have every input on the island's tie cells and their
-# outputs open. Its spare flops are live scan flops: clock from the core clock's net, scan
-# enable from scan_en, D from the flop's own output through an inverter of its own, and the
-# scan input left to the stitching, which puts them on the chains by location. The spare
-# clock gate takes its clock from the core clock's net, its test enable from scan_en and
-# its enable from the island's first spare flop.
-#
-# Names: spare_cCrR_ for the grid island in column C and row R, spare_cCrRx_ for an extra
-# island whose centre lies in that grid cell; then the cell's function and its number.
+# Spare islands put in their places and fixed before global placement, so that the placer
+# plans around them. The netlist step made the cells and their connections, and the
+# floorplan marked them don't-touch. Names: spare_cCrR_ for the grid island in column C
+# and row R, spare_cCrRx_ for an extra island whose centre lies in that grid cell, then
+# the cell's function and its number.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -19,45 +10,13 @@ set dbu [$block getDbUnitsPerMicron]
 # The flow sources this file inside a procedure, and the procedures below share these
 global keepouts free_x0 free_y0 free_x1 free_y1 segments occupied rows row_height
 
-# Grid and the extra islands. The extra islands stand at the mean place of each unit's
-# cells in the placement of release 1.2 (run record of the fold): the row store at
-# (173.6, 77.6) um, the row search at (131.2, 67.0) and the configuration registers at
-# (80.7, 59.9).
-# Nine columns, 20.4 um apart, and five rows, 26.0 um apart. With eight columns the
-# corners between the histogram banks and the core's south and north edges, where the
-# scan ports' buffers stand, lay up to 20.2 um from the nearest centre.
-set grid_columns 9
-set grid_rows 5
-set extra_islands {
-  {row_store 173.6 77.6}
-  {row_search 131.2 67.0}
-  {config 80.7 59.9}
-}
+source [file join [file dirname [info script]] spare_islands.tcl]
+
 # Keep-outs: a macro's halo, with the hold-buffer band before its pins, and the strips of
 # port buffers along the core's edges
 set macro_keepout 3.0
 set edge_keepout 4.0
 
-# Cells of an island, in the order they are laid: function, master, count
-set island_cells {
-  {nand2 NAND2x1_ASAP7_75t_L 3}
-  {nor2 NOR2x1_ASAP7_75t_L 3}
-  {inv INVx2_ASAP7_75t_L 2}
-  {buf BUFx2_ASAP7_75t_L 1}
-  {aoi21 AOI21x1_ASAP7_75t_L 1}
-  {oai21 OAI21x1_ASAP7_75t_L 1}
-  {aoi22 AOI22x1_ASAP7_75t_L 1}
-  {oai22 OAI22x1_ASAP7_75t_L 1}
-  {xor2 XOR2x1_ASAP7_75t_L 1}
-  {maj MAJx2_ASAP7_75t_L 1}
-  {flop SDFHx1_ASAP7_75t_R 2}
-  {hold INVx1_ASAP7_75t_R 2}
-  {gate ICGx1_ASAP7_75t_R 1}
-  {tielo TIELOx1_ASAP7_75t_L 1}
-  {tiehi TIEHIx1_ASAP7_75t_L 1}
-}
-# Inputs of these functions go to the tie-high cell, the rest to the tie-low cell
-set tied_high {nand2 aoi21 aoi22}
 # Rows an island spans, centred on its centre
 set island_rows 4
 
@@ -132,24 +91,20 @@ proc free_centre {x y} {
 
 # Centres
 set islands {}
-set column_pitch [expr {double($core_x1 - $core_x0) / $grid_columns}]
-set row_pitch [expr {double($core_y1 - $core_y0) / $grid_rows}]
-for {set row 0} {$row < $grid_rows} {incr row} {
-  for {set column 0} {$column < $grid_columns} {incr column} {
+set column_pitch [expr {double($core_x1 - $core_x0) / $spare_grid_columns}]
+set row_pitch [expr {double($core_y1 - $core_y0) / $spare_grid_rows}]
+for {set row 0} {$row < $spare_grid_rows} {incr row} {
+  for {set column 0} {$column < $spare_grid_columns} {incr column} {
     set x [expr {round($core_x0 + ($column + 0.5) * $column_pitch)}]
     set y [expr {round($core_y0 + ($row + 0.5) * $row_pitch)}]
     lassign [free_centre $x $y] x y
     lappend islands [list "c${column}r${row}" $x $y grid]
   }
 }
-foreach extra $extra_islands {
-  lassign $extra unit x_um y_um
-  set x [um $x_um]
-  set y [um $y_um]
-  set column [expr {int(($x - $core_x0) / $column_pitch)}]
-  set row [expr {int(($y - $core_y0) / $row_pitch)}]
-  lassign [free_centre $x $y] x y
-  lappend islands [list "c${column}r${row}x" $x $y $unit]
+foreach extra $spare_extra_islands {
+  lassign $extra id unit x_um y_um
+  lassign [free_centre [um $x_um] [um $y_um]] x y
+  lappend islands [list $id $x $y $unit]
 }
 
 # Rows by their origin's y: a row is cut into segments at macros, each with its stretch
@@ -211,37 +166,21 @@ proc free_at {row_y x0 x1} {
   return 1
 }
 
-# Net of an island, made once
-proc island_net {name} {
-  set block [ord::get_db_block]
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-  }
-  return $net
-}
-
-set clock_net [[$block findBTerm clk] getNet]
-set scan_enable [[$block findBTerm scan_en] getNet]
-if {$clock_net eq "NULL" || $scan_enable eq "NULL"} {
-  utl::error FLW 762 "The clock or the scan enable port has no net"
-}
-
-set created 0
+set placed 0
 foreach island $islands {
   lassign $island id centre_x centre_y kind
   set prefix "spare_${id}"
 
   # Cells of the island and their widths
   set cells {}
-  foreach entry $island_cells {
+  foreach entry $spare_island_cells {
     lassign $entry function master_name count
-    set master [$db findMaster $master_name]
-    if {$master eq "NULL"} {
-      utl::error FLW 763 "No master $master_name for the spare cells"
-    }
     for {set i 0} {$i < $count} {incr i} {
-      lappend cells [list "${prefix}_${function}${i}" $function $master]
+      set inst [$block findInst "${prefix}_${function}${i}"]
+      if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master_name} {
+        utl::error FLW 763 "Spare ${prefix}_${function}${i} ($master_name) is not in the netlist"
+      }
+      lappend cells [list $inst $function [$inst getMaster]]
     }
   }
 
@@ -283,61 +222,22 @@ foreach island $islands {
     }
     set x $placed_at
     foreach cell $row_cells {
-      lassign $cell name function master
-      set inst [odb::dbInst_create $block $master $name]
+      lassign $cell inst function master
+      $inst setDoNotTouch 0
       $inst setOrient $orient
       $inst setLocation $x $row_y
       $inst setPlacementStatus FIRM
+      $inst setDoNotTouch 1
       incr x [$master getWidth]
-      incr created
+      incr placed
     }
     dict lappend occupied $row_y [list $placed_at $x]
-  }
-
-  # Connections
-  set low [island_net "${prefix}_zero"]
-  set high [island_net "${prefix}_one"]
-  [[$block findInst "${prefix}_tielo0"] findITerm L] connect $low
-  [[$block findInst "${prefix}_tiehi0"] findITerm H] connect $high
-  foreach cell $cells {
-    lassign $cell name function
-    if {$function in {flop hold gate tielo tiehi}} {
-      continue
-    }
-    set inst [$block findInst $name]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect [expr {$function in $tied_high ? $high : $low}]
-      }
-    }
-  }
-  for {set i 0} {$i < 2} {incr i} {
-    set flop [$block findInst "${prefix}_flop${i}"]
-    set hold [$block findInst "${prefix}_hold${i}"]
-    set q [island_net "${prefix}_flop${i}_qn"]
-    set d [island_net "${prefix}_flop${i}_d"]
-    [$flop findITerm CLK] connect $clock_net
-    [$flop findITerm SE] connect $scan_enable
-    [$flop findITerm QN] connect $q
-    [$hold findITerm A] connect $q
-    [$hold findITerm Y] connect $d
-    [$flop findITerm D] connect $d
-    $d setDoNotTouch 1
-  }
-  set gate [$block findInst "${prefix}_gate0"]
-  [$gate findITerm CLK] connect $clock_net
-  [$gate findITerm SE] connect $scan_enable
-  [$gate findITerm ENA] connect [$block findNet "${prefix}_flop0_qn"]
-  $low setDoNotTouch 1
-  $high setDoNotTouch 1
-  foreach cell $cells {
-    [$block findInst [lindex $cell 0]] setDoNotTouch 1
   }
 
   puts [format "Spare island %s (%s) at (%.2f, %.2f) um" $id $kind \
     [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
 }
-puts "Spares: [llength $islands] islands, $created cells"
+puts "Spares: [llength $islands] islands, $placed cells placed"
 
 # The plan, for the spare report: each island's centre, and each cell's master and place
 set plan [open $::env(RESULTS_DIR)/spares_plan.tsv w]

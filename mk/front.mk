@@ -5,12 +5,23 @@ SYNTH_DIR = $(FRONT_DIR)/synth
 EQUIV_DIR = $(FRONT_DIR)/equiv
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_NETLIST = $(SYNTH_DIR)/rcmd.v
+SPARE_NETLIST = $(SYNTH_DIR)/rcmd_spares.v
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_WALL ?= 1800
 
-.PHONY: synth equiv
+.PHONY: synth equiv spare-netlist
 
 synth: $(SYNTH_NETLIST)
+
+# The synthesized netlist with the spare islands' cells, which layout starts from and
+# sign-off's equivalence check compares the final netlist with
+spare-netlist: $(SPARE_NETLIST)
+
+$(SPARE_NETLIST): $(SYNTH_NETLIST) flow/spare_netlist.tcl flow/spare_cells.tcl flow/spare_islands.tcl
+	SPARE_NETLIST_IN=$(abspath $(SYNTH_NETLIST)) SPARE_NETLIST_OUT=$(abspath $@) \
+	  $(PNR_TCL) flow/spare_netlist.tcl > $(SYNTH_DIR)/spare_netlist.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/spare_netlist.log; exit 1; }
+	@grep "^Spares:" $(SYNTH_DIR)/spare_netlist.log
 
 $(BUILD)/stamps/synth.sha: FORCE
 	@scripts/content_stamp.sh $@ $(RTL_FILES) $(FUNC_SDC_FILES) tools/synth.tcl design.json

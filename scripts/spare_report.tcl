@@ -202,16 +202,24 @@ proc from_scan_enable {net} {
   return 0
 }
 
-# Driver behind buffers
+# Driver behind buffers and inverters, and whether an odd number of inverters lies between.
+# Repair may put inverter pairs on a spare flop's output.
 proc source_pin {net} {
+  set inverted 0
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     set driver [driver_of $net]
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [master_of $driver]]} {
-      return $driver
+    if {$driver eq "NULL"} {
+      return [list NULL $inverted]
+    }
+    set master_name [master_of $driver]
+    if {[regexp {^(INV|CKINV)} $master_name]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^(BUF|HB)} $master_name]} {
+      return [list $driver $inverted]
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  return "NULL"
+  return [list NULL $inverted]
 }
 
 # Open output
@@ -440,8 +448,8 @@ foreach id $island_order {
         || [llength [$d_net getBTerms]] != 0} {
       finding $id $name "$name/D is not driven by [$hold getName] alone"
     }
-    set source [source_pin [[$hold findITerm A] getNet]]
-    if {$source eq "NULL" || [$source getInst] ne $flop || [pin_of $source] ne "QN"} {
+    lassign [source_pin [[$hold findITerm A] getNet]] source inverted
+    if {$source eq "NULL" || $inverted || [$source getInst] ne $flop || [pin_of $source] ne "QN"} {
       finding $id [$hold getName] "[$hold getName]/A is not driven by $name/QN"
     }
     if {![dict exists $on_chain $name]} {
@@ -465,8 +473,8 @@ foreach id $island_order {
     if {![from_scan_enable [[$gate findITerm SE] getNet]]} {
       finding $id $name "$name/SE is not driven by scan_en"
     }
-    set source [source_pin [[$gate findITerm ENA] getNet]]
-    if {$source eq "NULL" || $flop eq "NULL" || [$source getInst] ne $flop || [pin_of $source] ne "QN"} {
+    lassign [source_pin [[$gate findITerm ENA] getNet]] source inverted
+    if {$source eq "NULL" || $inverted || $flop eq "NULL" || [$source getInst] ne $flop || [pin_of $source] ne "QN"} {
       finding $id $name "$name/ENA is not driven by ${prefix}_flop0/QN"
     }
     set output [$gate findITerm GCLK]

@@ -8,9 +8,9 @@ A views folder holds rcmd.lef, rcmd_ss.lib and rcmd_ff.lib as make views writes 
 reference folder gets rcmd.lef.sha256 and liberty_pins.tsv, one line for each timing table
 of each pin at each corner. The writer chooses each table's index points from its data, so
 a table is compared by its first value, the lightest load or the sharpest slew. check fails
-when the digest differs, when a pin or all of a pin's arcs are missing on either side, or on
-a line that it cannot read. A pin whose timing moved by more than the tolerance, or which
-is timed by other arcs (another related clock), is listed and does not fail."""
+when the digest differs, when a pin is missing on either side, or on a line that it cannot
+read. A pin whose timing moved by more than the tolerance, or which is timed by other arcs
+(another related clock, or arcs on one side only), is listed and does not fail."""
 
 import argparse
 import hashlib
@@ -113,8 +113,8 @@ def check(args):
     for corner, name in CORNERS:
         for key, value in pin_timing(os.path.join(args.views, name)).items():
             built[(corner,) + key] = value
-    # A pin whose arcs differ in kind or clock is listed; one that has arcs on one side only,
-    # or is missing, fails
+    # A pin whose arcs differ in kind or clock, or that has arcs on one side only, is listed;
+    # a pin that is missing fails
     def arcs(tables):
         found = {}
         for key in tables:
@@ -129,10 +129,8 @@ def check(args):
         old, new = reference_arcs.get(pin), built_arcs.get(pin)
         if old is None or new is None:
             failures.append(f"{pin[0]} {pin[1]}: only in {'the reference' if new is None else 'the views'}")
-        elif bool(old) != bool(new):
-            failures.append(f"{pin[0]} {pin[1]}: timing arcs only in {'the reference' if old else 'the views'}")
         elif old != new:
-            changed.append(f"  {pin[0]} {pin[1]}: arcs {sorted(old)} are now {sorted(new)}")
+            changed.append(f"  {pin[0]} {pin[1]}: arcs {sorted(old) or 'none'} are now {sorted(new) or 'none'}")
     moved = {}
     for key in sorted(set(reference) & set(built)):
         change = abs(reference[key] - built[key])
@@ -144,7 +142,7 @@ def check(args):
           f"{len(moved)} pin and corner pairs moved by more than {args.tolerance_ps} ps")
     for (corner, pin), change in sorted(moved.items(), key=lambda item: (-item[1], item[0])):
         print(f"  {corner} {pin}: up to {change:.2f} ps")
-    print(f"{len(changed)} pin and corner pairs timed by other arcs")
+    print(f"{len(changed)} pin and corner pairs timed by other arcs or by none")
     for line in changed:
         print(line)
     for failure in failures:

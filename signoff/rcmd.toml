@@ -3,7 +3,7 @@ include = "signoff/rcmd.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth/rcmd.v"
+synth = "build/flow/synth/rcmd_spares.v"
 def = "build/flow/pnr/final/rcmd.def"
 gds = "build/flow/pnr/final/rcmd.gds"
 

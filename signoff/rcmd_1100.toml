@@ -4,7 +4,7 @@ include = "signoff/rcmd_1100.limits.toml"
 design = "design_1100.json"
 
 [files]
-synth = "build/grade_1100/flow/synth/rcmd.v"
+synth = "build/grade_1100/flow/synth/rcmd_spares.v"
 def = "build/grade_1100/flow/pnr/final/rcmd.def"
 gds = "build/grade_1100/flow/pnr/final/rcmd.gds"
 
