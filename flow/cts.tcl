@@ -4,16 +4,10 @@
 # has 19.
 set_wire_rc -clock -layer M5
 
-# Before the tree. The SRAM clock pins stay on their gates: each has a gate of its
-# own, which the tree builder balances as a gated branch of the register tree. Parked
-# off their gates while the tree was built, they came back one weak gate stage behind
-# the registers, 190 ps late.
-if {![info exists ::clock_tree_hook_seen]} {
-  set ::clock_tree_hook_seen 1
-
-  # Every port but the clocks meets one buffer and nothing else. The scan ports are
-  # joined to their chains after the flow has buffered the ports, and some of them
-  # reach a flop or a gate directly.
+# Every port but the clocks meets one buffer and nothing else. The cells on a port's net
+# move to the far side of a new buffer, don't-touch spares among them, and the port keeps
+# its own net, whose name the netlist ties to the port.
+proc buffer_ports {} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set clock_ports {}
@@ -37,10 +31,11 @@ if {![info exists ::clock_tree_hook_seen]} {
       continue
     }
     set name [string map {[ _ ] _} [$bterm getName]]
+    while {[$block findInst "port_buffer_$name"] ne "NULL" || [$block findNet "port_net_$name"] ne "NULL"} {
+      append name _again
+    }
     set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$name"]
     set port_net [odb::dbNet_create $block "port_net_$name"]
-    # The port keeps its own net, whose name the netlist ties to the port; the cells on
-    # it move to the far side of the buffer, don't-touch spares among them
     foreach iterm $iterms {
       set inst [$iterm getInst]
       set held [$inst isDoNotTouch]
@@ -65,6 +60,20 @@ if {![info exists ::clock_tree_hook_seen]} {
     $buffer setPlacementStatus PLACED
     incr buffered
   }
+  return $buffered
+}
+
+# Before the tree. The SRAM clock pins stay on their gates: each has a gate of its
+# own, which the tree builder balances as a gated branch of the register tree. Parked
+# off their gates while the tree was built, they came back one weak gate stage behind
+# the registers, 190 ps late.
+if {![info exists ::clock_tree_hook_seen]} {
+  set ::clock_tree_hook_seen 1
+
+  # The scan ports are joined to their chains after the flow has buffered the ports, and
+  # some of them reach a flop or a gate directly.
+  set buffered [buffer_ports]
+  set block [ord::get_db_block]
 
   # A net that bears a port's name but not the port would be taken for the port in a
   # netlist. Placement's repairs can leave the scan outputs' old constant so named.
@@ -83,8 +92,12 @@ if {![info exists ::clock_tree_hook_seen]} {
 }
 unset ::clock_tree_hook_seen
 
-# After the tree. The scan chains are put in leaf order first.
+# After the tree. The scan chains are put in leaf order first. That can take out a
+# buffer that stood between a chain's last flop and its scan output, as a buffer of the
+# old hop, so every port is checked for its buffer again.
 source [file join [file dirname [info script]] scan_order.tcl]
+set rebuffered [buffer_ports]
+puts "Clock tree: $rebuffered ports given a buffer of their own again after the scan order"
 
 # Timing repair may take a port's buffer out to speed its path (blk_channel[0] lost
 # its own so), and sign-off wants one between each port and its logic. They are kept.
