@@ -272,7 +272,9 @@ Own checks
        the Liberty models under a bare top, setup at SS and hold at FF, none negative;
        port figures within 5 ps of the sign-off run's (for ``hresetn``'s recovery and
        removal, no more than 5 ps plus half the model's spread of register arrival
-       above it); Liberty pins equal to the RTL's
+       above it; at an output, no more than 5 ps above it and 5 ps plus the CRPR credit
+       of that output's worst path on the layout below it, since a model carries no
+       such credit); Liberty pins equal to the RTL's
        ports with ``clk`` and ``hclk`` as clocks; LEF outline equal to the GDS die;
        signal pins on the specified edges at M7 or below; supply straps on M9 where the
        integration notes place them; constraints that read no other file

@@ -62,4 +62,27 @@ foreach {clock edge} [list clk $core_edge hclk $fabric_edge] {
   puts $reference_file [join [list $clock [get_full_name $pin] $early $late] \t]
 }
 close $reference_file
+
+# Sign-off takes back the pessimism of the clock path that a launching register shares
+# with the budget register (CRPR). A model has no such credit, so the views check allows
+# each output's figure to lie below sign-off's by its worst path's credit, measured here.
+set delay [dict get {slow max fast min} $view_corner]
+set credits {}
+foreach crpr {1 0} {
+  sta::set_crpr_enabled $crpr
+  foreach port [all_outputs] {
+    set path [find_timing_paths -to $port -path_delay $delay]
+    if {[llength $path] > 0} {
+      dict lappend credits [get_full_name $port] [get_property [lindex $path 0] slack]
+    }
+  }
+}
+sta::set_crpr_enabled 1
+set credit_file [open $::env(REPORTS_DIR)/view_crpr_$view_corner.tsv w]
+dict for {port slacks} $credits {
+  if {[llength $slacks] == 2} {
+    puts $credit_file [join [list $port [format %.2f [expr {[lindex $slacks 0] - [lindex $slacks 1]}]]] \t]
+  }
+}
+close $credit_file
 report_checks -path_delay min_max -format end

@@ -116,6 +116,26 @@ foreach {corner corner_name} {ss slow ff fast} {
   }
 }
 
+# Each output's CRPR credit on the layout, as the views' own sessions found it
+set crpr_credits {}
+foreach {corner corner_name} {ss slow ff fast} {
+  set file [file join $reference_dir view_crpr_$corner_name.tsv]
+  if {![file exists $file]} {
+    failure "no CRPR credits at $corner_name: $file is missing"
+    continue
+  }
+  set stream [open $file]
+  foreach line [split [string trim [read $stream]] \n] {
+    if {[llength [split $line \t]] != 2 || ![string is double -strict [lindex [split $line \t] 1]]} {
+      failure "unparsed line in $file: $line"
+      continue
+    }
+    lassign [split $line \t] port credit
+    dict set crpr_credits $corner $port $credit
+  }
+  close $stream
+}
+
 # Every view of the set, and constraints that stand alone
 foreach name $::env(VIEW_NAMES) {
   set file [file join $view_dir $name]
@@ -709,7 +729,11 @@ foreach {check delay corner} {setup max ss hold min ff} {
 # them the sign-off counts from the register pin nearest the mean arrival, which can
 # stand anywhere in the model's range of register arrivals (on one layout its early
 # arrival at FF was 8 ps before the midpoint), so the bound allows half that range too.
-proc compare {kind clock signoff_slack view_slack} {
+#
+# At an output the model has no CRPR credit, so its figure may lie below sign-off's by the
+# credit of that output's worst path on the layout too, never above by more than the
+# tolerance.
+proc compare {kind clock port signoff_slack view_slack} {
   if {$view_slack eq ""} {
     return "no path"
   }
@@ -718,6 +742,17 @@ proc compare {kind clock signoff_slack view_slack} {
     set corner [dict get {recovery ss removal ff} $kind]
     set allowed [expr {$::tolerance + [dict get $::half_spreads $corner $clock]}]
     return [expr {$difference > $allowed ? "above" : "bound"}]
+  }
+  if {$kind in {output_setup output_hold}} {
+    set corner [dict get {output_setup ss output_hold ff} $kind]
+    if {![dict exists $::crpr_credits $corner $port]} {
+      return "no credit"
+    }
+    set credit [dict get $::crpr_credits $corner $port]
+    if {$difference > $::tolerance || $difference < -($::tolerance + $credit)} {
+      return "differs"
+    }
+    return [expr {$difference < -$::tolerance ? [format "agrees, CRPR %.1f" $credit] : "agrees"}]
   }
   return [expr {abs($difference) > $::tolerance ? "differs" : "agrees"}]
 }
@@ -731,7 +766,7 @@ foreach corner {ss ff} {
   }
 }
 puts "Port budgets on the delivered views, setup at SS with rcmd_ss.lib and hold at FF with rcmd_ff.lib"
-puts [format "Sign-off figures from %s (%s), outputs with OCV from the budget register, tolerance %.1f ps; recovery and removal bounds %.1f ps (clk) and %.1f ps (hclk) at SS, %.1f and %.1f ps at FF" \
+puts [format "Sign-off figures from %s (%s), outputs with OCV from the budget register and below it by at most their CRPR credit besides, tolerance %.1f ps; recovery and removal bounds %.1f ps (clk) and %.1f ps (hclk) at SS, %.1f and %.1f ps at FF" \
   $signoff_report $signoff_verdict $tolerance \
   [expr {$tolerance + [dict get $half_spreads ss clk]}] [expr {$tolerance + [dict get $half_spreads ss hclk]}] \
   [expr {$tolerance + [dict get $half_spreads ff clk]}] [expr {$tolerance + [dict get $half_spreads ff hclk]}]]
@@ -751,9 +786,9 @@ foreach group $group_names {
   if {[dict exists $comparisons $group]} {
     foreach comparison [dict get $comparisons $group] {
       lassign $comparison kind port signoff_slack view_slack
-      set result [compare $kind [dict get $group_clock $group] $signoff_slack $view_slack]
+      set result [compare $kind [dict get $group_clock $group] $port $signoff_slack $view_slack]
       set view_text [expr {$view_slack eq "" ? "none" : [format %.1f $view_slack]}]
-      if {$result ni {agrees bound}} {
+      if {![string match agrees* $result] && $result ne "bound"} {
         failure [format "%s: %s at %s is %.1f ps in sign-off and %s%s on the views" \
           $group $kind $port $signoff_slack $view_text [expr {$view_slack eq "" ? "" : " ps"}]]
       }
