@@ -110,7 +110,7 @@ SIGNOFF_STEPS = signoff-run check-views compare-views clock-report cell-mix loop
 # SIGNOFF_ARGS passes --record or --release to the sign-off command
 SIGNOFF_ARGS ?=
 
-signoff-run: views
+signoff-run: views $(SPARE_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(SIGNOFF_NAME)
 
 LAYOUT_THREADS = $(if $(word 2,$(SIGNOFF_GRADES)),$$(( ($(THREADS) + 1) / 2 )),$(THREADS))

@@ -531,7 +531,7 @@ figures leave out.
 Scan
 ----
 
-Every flop is a mux-D scan flop (``SDFH*``), in 16 chains of 864 or 865 flops stitched
+Every flop is a mux-D scan flop (``SDFH*``), in 16 chains of 865 flops stitched
 by location after global placement, the spare flops among them (*Spare cells*). Once the clock tree is built, each chain is put in
 order of its clock leaves, so that neighbours in a chain mostly share a leaf net. A
 shift path between two leaves sees the OCV derate on both unshared clock branches, and
@@ -598,12 +598,15 @@ cell's name from the table and its number (``spare_c4r2_nand21``). The combinati
 spares are LVT, the fastest threshold that does not count in the SLVT share, since a fix
 is most often made on a path that has already lost slack.
 
-The spares join the synthesized netlist before layout (``make spare-netlist``), so the
-netlist that layout starts from, and that sign-off's equivalence check compares the final
-netlist with, holds them under their final names. The floorplan marks them don't-touch,
-so no repair step sizes, moves or removes them, and they are placed and fixed before
-global placement, so the placer plans around them. Each
-island has its own tie cells. The combinational spares have every input on them and
+The spares are made, placed and fixed before global placement, so the placer plans
+around them, and marked don't-touch, so no repair step sizes, moves or removes them. They
+come after the floorplan's repair, which times ``scan_en`` on wire-load models and did far
+worse with the spares' 144 scan enables on it. ``make spare-netlist`` makes the same
+cells with the same script in a copy of the synthesized netlist, which is the reference of
+sign-off's equivalence check, since a spare flop has no partner in the synthesized netlist
+alone. The nets of a spare flop's output
+and scan input are not don't-touch, since the chains pass over them, so repair may put
+buffers or inverter pairs on them as on any net. Each island has its own tie cells. The combinational spares have every input on them and
 their outputs open. The spare flops are live scan flops. Each takes its clock from the
 core clock's tree and its scan enable from ``scan_en`` like any other flop, holds its
 own value through its ``hold`` inverter (D from its inverted output), and is stitched

@@ -6,7 +6,7 @@ export DESIGN_NICKNAME = rcmd
 export PLATFORM = asap7
 
 # Netlist and constraints
-export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/flow/synth/rcmd_spares.v
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/flow/synth/rcmd.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/rcmd_func.sdc
 # Later stages drop SDC_FILE, and placement reads the constraints again by this name
 export RCMD_SDC_FILE = $(SDC_FILE)

@@ -9,21 +9,6 @@ proc microns {value} {
 
 if {[llength [$block getRows]] == 0} {
 
-  # Spare cells and their ties and hold loops are kept from the tie and buffer repairs
-  set spares 0
-  foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-      $inst setDoNotTouch 1
-      incr spares
-    }
-  }
-  foreach net [$block getNets] {
-    if {[regexp {^spare_\w+_(zero|one|flop\d+_d)$} [$net getName]]} {
-      $net setDoNotTouch 1
-    }
-  }
-  puts "Spares: $spares cells kept from repair"
-
   # Cell area, with every flop counted at the size of its scan twin, over the frozen core
   set cell_area 0.0
   set macro_area 0.0

@@ -11,7 +11,6 @@ proc connect_pin {inst pin net} {
 
 set swapped 0
 set muxed 0
-set kept 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master_name [[$inst getMaster] getName]
@@ -54,17 +53,8 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  # A scan flop of the netlist (a spare flop) stays, with its scan enable on scan_en
-  if {[string match SDF* $master_name]} {
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
-      utl::error FLW 732 "Scan flop $name has its scan enable off scan_en"
-    }
-    incr kept
-    continue
-  }
-
   # Nothing else sequential may stay off the chains
-  if {[regexp {^(DFF|DHL|DLL)} $master_name]} {
+  if {[regexp {^(DFF|DHL|DLL|SDF)} $master_name]} {
     utl::error FLW 731 "$name ($master_name) has no scan replacement"
   }
 }
@@ -73,4 +63,4 @@ foreach inst [$block getInsts] {
 # are read again
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
 
-puts "Scan: $swapped flops swapped for scan flops, $muxed asynchronous flops given a scan mux, $kept scan flops kept"
+puts "Scan: $swapped flops swapped for scan flops, $muxed asynchronous flops given a scan mux"

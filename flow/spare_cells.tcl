@@ -1,8 +1,11 @@
-# Spare cells and their connections, in the synthesized netlist before layout. Each island
-# has its own ties, with every input of its combinational spares on them and their outputs
-# open. Each spare flop takes the core clock and scan_en, and holds its value through an
-# inverter of its own (D from its inverted output); the stitching puts it on a chain. The
-# spare clock gate takes the core clock, scan_en and the island's first spare flop.
+# Spare cells and their connections. The layout makes them before global placement, after
+# the floorplan's repair and the scan swap, and the netlist step makes the same cells in a
+# copy of the synthesized netlist, the reference of sign-off's equivalence check. Each
+# island has its own ties, with every input of its combinational spares on them and their
+# outputs open. Each spare flop takes the core clock and scan_en, and holds its value
+# through an inverter of its own (D from its inverted output); the stitching puts it on a
+# chain. The spare clock gate takes the core clock, scan_en and the island's first spare
+# flop.
 source [file join [file dirname [info script]] spare_islands.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -1,8 +1,9 @@
-# Spare islands put in their places and fixed before global placement, so that the placer
-# plans around them. The netlist step made the cells and their connections, and the
-# floorplan marked them don't-touch. Names: spare_cCrR_ for the grid island in column C
-# and row R, spare_cCrRx_ for an extra island whose centre lies in that grid cell, then
-# the cell's function and its number.
+# Spare islands made, put in their places, fixed and marked don't-touch before global
+# placement, so that the placer plans around them and no repair step sizes, moves or
+# removes them. They come after the floorplan's repair, whose timing of scan_en on
+# wire-load models grew much worse with the spares' scan enables on it. Names:
+# spare_cCrR_ for the grid island in column C and row R, spare_cCrRx_ for an extra island
+# whose centre lies in that grid cell, then the cell's function and its number.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -10,7 +11,7 @@ set dbu [$block getDbUnitsPerMicron]
 # The flow sources this file inside a procedure, and the procedures below share these
 global keepouts free_x0 free_y0 free_x1 free_y1 segments occupied rows row_height
 
-source [file join [file dirname [info script]] spare_islands.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 # Keep-outs: a macro's halo, with the hold-buffer band before its pins, and the strips of
 # port buffers along the core's edges
@@ -178,7 +179,7 @@ foreach island $islands {
     for {set i 0} {$i < $count} {incr i} {
       set inst [$block findInst "${prefix}_${function}${i}"]
       if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master_name} {
-        utl::error FLW 763 "Spare ${prefix}_${function}${i} ($master_name) is not in the netlist"
+        utl::error FLW 763 "Spare ${prefix}_${function}${i} ($master_name) was not made"
       }
       lappend cells [list $inst $function [$inst getMaster]]
     }
@@ -223,7 +224,6 @@ foreach island $islands {
     set x $placed_at
     foreach cell $row_cells {
       lassign $cell inst function master
-      $inst setDoNotTouch 0
       $inst setOrient $orient
       $inst setLocation $x $row_y
       $inst setPlacementStatus FIRM
@@ -238,6 +238,13 @@ foreach island $islands {
     [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
 }
 puts "Spares: [llength $islands] islands, $placed cells placed"
+
+# Ties and hold loops are kept from repair too
+foreach net [$block getNets] {
+  if {[regexp {^spare_\w+_(zero|one|flop\d+_d)$} [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 
 # The plan, for the spare report: each island's centre, and each cell's master and place
 set plan [open $::env(RESULTS_DIR)/spares_plan.tsv w]

@@ -5,7 +5,7 @@
 # tools include.
 
 PNR_DIR ?= $(BUILD)/flow/pnr
-PNR_NETLIST ?= $(BUILD)/flow/synth/rcmd_spares.v
+PNR_NETLIST ?= $(BUILD)/flow/synth/rcmd.v
 PNR_SDC ?= $(FUNC_SDC)
 PNR_THREADS ?= $(or $(THREADS),8)
 PNR_RESULTS = $(PNR_DIR)/results/asap7/rcmd/base
@@ -27,7 +27,7 @@ FLOW_KEEP = $(foreach file,$(FLOW_INPUTS),-o $(file))
 # the scan enable, so that it gets a buffer tree and the shift paths get hold repair.
 # A new input or script removes the first database, and every later stage follows.
 $(BUILD)/stamps/place.sha: $(PNR_NETLIST) FORCE
-	@scripts/content_stamp.sh $@ $(PNR_NETLIST) $(FUNC_SDC_FILES) flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_insert.tcl flow/spare_islands.tcl flow/spares.tcl flow/scan_stitch.tcl
+	@scripts/content_stamp.sh $@ $(PNR_NETLIST) $(FUNC_SDC_FILES) flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_insert.tcl flow/spare_islands.tcl flow/spare_cells.tcl flow/spares.tcl flow/scan_stitch.tcl
 
 $(PNR_RESULTS)/inputs.stamp: $(BUILD)/stamps/place.sha
 	mkdir -p $(@D)

@@ -13,8 +13,9 @@ EQUIV_WALL ?= 1800
 
 synth: $(SYNTH_NETLIST)
 
-# The synthesized netlist with the spare islands' cells, which layout starts from and
-# sign-off's equivalence check compares the final netlist with
+# The synthesized netlist with the spare islands' cells as layout makes them, which
+# sign-off's equivalence check compares the final netlist with: the spare flops have no
+# partner in the synthesized netlist alone, and an undecided register fails that check
 spare-netlist: $(SPARE_NETLIST)
 
 $(SPARE_NETLIST): $(SYNTH_NETLIST) flow/spare_netlist.tcl flow/spare_cells.tcl flow/spare_islands.tcl

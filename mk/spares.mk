@@ -22,7 +22,8 @@ spare-report: place
 	@tail -n 1 $(SPARE_LOG) | grep -q "^SPARE PASS"
 
 # The picture is drawn whatever the report finds, with the cells of its findings marked
-# too. It comes from the DEF beside the database, which must not be older.
+# too, and a copy 800 pixels wide for the run records. It comes from the DEF beside the
+# database, which must not be older.
 spare-picture: place
 	mkdir -p $(PICTURE_DIR)
 	rm -f $(SPARE_REPORTS)/spare_islands.txt
@@ -39,3 +40,4 @@ spare-picture: place
 	  || { tail -20 $(PICTURE_DIR)/spares.log; exit 1; }
 	$(PYTHON) scripts/mark_picture.py $(PICTURE_DIR)/spares_layout.png $(PICTURE_DIR)/spares_boxes.txt \
 	  $(PICTURE_DIR)/spares.png
+	convert $(PICTURE_DIR)/spares.png -resize 800x -colors 128 PNG8:$(PICTURE_DIR)/spares_800.png

@@ -146,11 +146,21 @@ flow's database just after they were made, written out), equiv passed 6 of 6 in 
 Our own equivalence check of the placed, stitched netlist with the RTL
 (``make equiv-placed``) proved it equal with the spare flops in it.
 
-So the spares now join the synthesized netlist before layout: ``make spare-netlist``
-writes ``rcmd_spares.v`` from the synthesized ``rcmd.v`` with the islands' cells and their
-connections (``flow/spare_cells.tcl``), the layout starts from it, and it is ``files.synth``
-of both sign-off configurations. The floorplan marks the spares and their tie and hold
-nets don't-touch before the tie and buffer repairs, the scan swap keeps the spare scan
-flops as they are (their scan enable must be on ``scan_en``), and the placement step only
-puts them in their places (``flow/spares.tcl``). Both read one table of the islands
-(``flow/spare_islands.tcl``). No entry of the sign-off configurations names the spares.
+So ``make spare-netlist`` now writes ``rcmd_spares.v``, the synthesized ``rcmd.v`` with
+the islands' cells and their connections made by the same script that the layout uses
+(``flow/spare_cells.tcl``, with the island table in ``flow/spare_islands.tcl``), and that
+netlist is ``files.synth`` of both sign-off configurations. No entry of the sign-off
+configurations names the spares.
+
+For one round the layout started from that netlist, with the floorplan marking the spares
+don't-touch and the placement step only placing them. The floorplan's own timing repair
+then saw the spares' 144 scan enables on ``scan_en``, which it times on wire-load models:
+its worst slack at the start was -818.6 ps against -354.0 ps with the spares' scan
+enables left open, its worst path ran from ``scan_en`` to ``spare_c0r0_flop0/SE``, and it
+ended with 343,185 ps of TNS on 526 endpoints against 1,012 ps on 66 with them open. The placed forwarding loops then read
+-151.4 ps (``make loop-report`` at placement, in CI), and the floorplan check read 55.3%
+starting utilization against 54 +/- 1%. With the scan enables left open until the scan
+swap, the loops at placement still read -3.3 ps in lane 7. So the layout makes the spares
+again before global placement, after the floorplan and the scan swap, as in the first
+trials, and the reference netlist is the only place where they join the synthesized
+netlist.
