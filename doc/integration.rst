@@ -14,8 +14,9 @@ Views
 
 ``make views`` writes the 1.0 GHz grade's set into ``build/flow/pnr/final``, and
 ``make views GRADE=1100`` the 1.1 GHz grade's into ``build/grade_1100/flow/pnr/final``.
-The two abstracts are the same file byte for byte, and so is release 1.0's, so one LEF
-serves both grades and the floorplan of a chip does not change with the grade:
+The two abstracts are the same file byte for byte, and so are those of every release
+since 1.0 (SHA-256 ``52a2b60c17c1f57c...``, kept in ``views/``), so one LEF serves both
+grades and the floorplan of a chip does not change with the grade or the release:
 
 .. list-table::
    :header-rows: 1
@@ -273,10 +274,11 @@ streaming coefficients.
 Scan
 ----
 
-Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, each of 859 flops, 13,744 in
-all. Chains 10 to 15 start in ``hclk`` flops and pass to ``clk`` flops through one lockup
-latch (``DLLx1``) each. The chains are put in clock-leaf order after the tree, so the
-share of ``hclk`` flops differs between the grades:
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, each of 865 flops, 13,840 in
+all, the 96 spare flops among them. Chains 10 to 15 hold the ``hclk`` flops, which come
+first in a chain, and pass to ``clk`` flops through one lockup latch (``DLLx1``) each. The
+chains are put in clock-leaf order after the tree, so the share of ``hclk`` flops differs
+between the grades:
 
 .. list-table::
    :header-rows: 1
@@ -288,20 +290,22 @@ share of ``hclk`` flops differs between the grades:
      - lockup latches
      - inversion
    * - 0 to 9
-     - 859
+     - 865
      - 0
      - 0
      - 0
      - yes
    * - 10 to 15
-     - 859
-     - 5, 49, 5, 18, 16, 9
-     - 34, 21, 4, 22, 7, 14
-     - 1 each
+     - 865
+     - 8, 43, 7, 29, 0, 15
+     - 26, 26, 8, 18, 13, 11
+     - 1 each with ``hclk`` flops
      - yes
 
-Every chain inverts, because ASAP7's scan flop has only an inverting output and 859 is
-odd. After 859 shifts ``scan_out`` shows the complement of the bit that entered at
+At 1.0 GHz chain 14 holds no ``hclk`` flop in release 2.0, so ``scan_in[14]`` is timed
+against ``clk`` (against ``hclk`` in release 1.2), and that chain has no lockup latch.
+Every chain inverts, because ASAP7's scan flop has only an inverting output and 865 is
+odd. After 865 shifts ``scan_out`` shows the complement of the bit that entered at
 ``scan_in``.
 The lengths and inversions come from tracing the netlist (``scripts/scan_chains.py``,
 which ``make scan-sim`` runs).
@@ -418,40 +422,103 @@ passes a delay cell that repair placed (``HB1xp67``, 105 ps at SS), but it keeps
 Through the models every port meets its budget at both grades, with at least 70 ps of
 setup and 24 ps of hold.
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 is release 1.1 with ECO 1 made on each grade's routed layout (levels
-``rcmd_eco1`` and ``rcmd_1100_eco1``). Its views are written into ``eco1/flow/pnr/final``
-inside each grade's build folder (``make views ECO=1``, with ``GRADE=1100`` for the
-faster grade). For an integrator, two things change, both at the lookahead port: a record
-up to 128 rows behind its channel's open row is dropped with ``STATUS.la_stale`` instead
-of being kept for a later ring, and the one-channel source's reach falls to 127 rows
-(*Lookahead row numbers*). The registers, decisions, row QPs and the workload's rate do not
-change.
-
-The abstract of each ECO level is release 1.1's file byte for byte, so the floorplan
-and the pins stay. The Liberty models were compared pin by pin with release 1.1's
-(``make compare-views ECO=1``), and the timing of a few lookahead pins moved, by less
-than 2.2 ps:
+Release 2.0 takes the place of release 1.2 at both grades, with nothing to change on the
+chip's side. Its function, registers, workload rate and lookahead rules are release
+1.2's, and its abstract is release 1.2's file byte for byte, so the floorplan, the pins,
+their order and the supply straps stay. Its layouts are new: both grades were laid out
+again from sources that hold ECO 1's rule, with 48 islands of spare cells over the core
+(*Spare cells*). The Liberty models therefore moved at nearly every pin, as a new layout's
+do. ``make compare-views`` lists them against release 1.2's table in ``views/``. Of the
+884 pin and corner pairs, 845 moved by more than 0.5 ps at 1.0 GHz (201 by more than
+20 ps, 22 by more than 50 ps) and 848 at 1.1 GHz (179 and 15), in the closure build (run
+record *Release 2.0 closure*). The worst setup at SS and hold at FF of each port group through the models moved as
+follows (ps, release 1.2 then release 2.0):
 
 .. list-table::
    :header-rows: 1
 
-   * - grade
-     - SS
-     - FF
-   * - 1.0 GHz
-     - ``la_data[25]`` 0.6 ps
-     - none over 0.5 ps
-   * - 1.1 GHz
-     - ``la_ready`` 2.2 ps, ``la_valid`` 1.7 ps, ``la_data[0]`` 0.6 ps
-     - ``clk`` 0.8 ps, ``la_valid`` 0.8 ps, ``la_ready`` (a table with other
-       breakpoints)
+   * - group
+     - setup at SS, 1.0 GHz
+     - hold at FF, 1.0 GHz
+     - setup at SS, 1.1 GHz
+     - hold at FF, 1.1 GHz
+   * - coefficients
+     - 111.6 to 97.3
+     - 46.3 to 34.7
+     - 78.0 to 59.8
+     - 37.6 to 38.8
+   * - descriptors
+     - 89.5 to 91.2
+     - 38.5 to 34.0
+     - 70.7 to 70.2
+     - 34.1 to 36.4
+   * - ``coef_ready``
+     - 208.1 to 219.5
+     - 122.4 to 119.2
+     - 167.0 to 159.2
+     - 101.9 to 127.1
+   * - lookahead
+     - 156.9 to 154.0
+     - 49.7 to 40.4
+     - 81.9 to 71.6
+     - 41.2 to 34.4
+   * - ``la_ready``
+     - 180.7 to 130.6
+     - 128.6 to 114.8
+     - 173.5 to 195.4
+     - 67.4 to 65.1
+   * - decisions
+     - 315.7 to 324.2
+     - 65.8 to 54.0
+     - 165.6 to 174.2
+     - 65.3 to 50.0
+   * - row QP
+     - 325.2 to 330.0
+     - 48.8 to 53.3
+     - 252.3 to 239.0
+     - 54.1 to 65.5
+   * - AHB-Lite inputs
+     - 586.2 to 596.0
+     - 25.8 to 27.2
+     - 600.5 to 596.1
+     - 24.2 to 24.0
+   * - AHB-Lite outputs
+     - 596.9 to 669.8
+     - 53.0 to 52.0
+     - 677.8 to 628.0
+     - 56.0 to 54.6
+   * - scan inputs
+     - 312.3 to 332.3
+     - 34.4 to 27.8
+     - 268.9 to 276.7
+     - 35.4 to 36.7
+   * - scan outputs
+     - 268.4 to 283.8
+     - 57.0 to 56.3
+     - 218.7 to 258.2
+     - 57.8 to 60.3
 
-The moves come from the incremental routing of the nets that the ECO touched, which lie
-beside the lookahead register. The netlist, SPEF, GDS and constraints of an ECO level
-replace those of its grade together.
+Through the models every port meets its budget at both grades, with at least 59.8 ps of
+setup and 24.0 ps of hold. The largest loss is ``la_ready``'s setup at 1.0 GHz, 50.1 ps,
+which keeps 130.6 ps of its 400 ps budget.
+
+At 1.0 GHz ``scan_in[14]`` is timed against ``clk`` where release 1.2 timed it against
+``hclk``, because chain 14 now holds no ``hclk`` flop (*Scan*). The netlist, SPEF, GDS
+and constraints of a grade replace release 1.2's together with its models.
+
+Spare cells
+-----------
+
+The block holds 48 islands of 22 spare cells (1,056 cells), named ``spare_`` with the
+island's column and row, for later fixes in the metal and via layers. They sit inside the
+block's own rows and are in its GDS, netlist and SPEF. Their spare flops are on the scan
+chains and the clock tree, so they count in the chain lengths, the insertion delay and
+the power, and their clock gates have open outputs. A later metal-only ECO release keeps
+the abstract, every cell and its place and the fill, and changes only wires and vias, so
+the chip takes it as new views and a new GDS of the block with the same floorplan.
 
 Estimates
 ---------
@@ -465,10 +532,9 @@ DRC and LVS.
 Figures
 -------
 
-The layouts are those of the release 1.1 run (a fresh clone of 3615c5c,
-``make signoff SIGNOFF_ARGS=--release``, SIGNOFF PASS at both grades, run record *Release
-1.1*), whose sign-off figures equal the recorded rows of the closure (run record *Release
-1.1 closure*). The views check figures come from the same run.
+The layouts are those of release 2.0's closure build (run record *Release 2.0 closure*),
+whose sign-off figures are the recorded rows and which the release run rebuilt from a
+fresh clone (run record *Release 2.0*). The views check figures come from the same build.
 
 .. list-table::
    :header-rows: 1
@@ -481,41 +547,48 @@ The layouts are those of the release 1.1 run (a fresh clone of 3615c5c,
      - 187.866 x 134.19 um
      - the same
    * - static IR drop, ``VDD`` / ``VSS``, typical corner, pins ideal (estimate)
-     - 1.71% (12.0 mV) / 1.79% (12.6 mV)
-     - 1.88% (13.1 mV) / 1.97% (13.8 mV)
+     - 1.70% (11.9 mV) / 1.78% (12.5 mV)
+     - 1.87% (13.1 mV) / 1.96% (13.7 mV)
    * - power on the workload, typical corner (estimate)
-     - 62.9 mW, 53.0 mW of it in the SRAMs
-     - 69.3 mW, 58.2 mW of it in the SRAMs
+     - 63.8 mW, 53.0 mW of it in the SRAMs
+     - 69.8 mW, 58.2 mW of it in the SRAMs
    * - ``clk`` register arrival in the models behind a ``BUFx2`` driver, SS / FF
-     - 250.2 to 291.5 ps / 143.6 to 168.4 ps
-     - 252.7 to 293.5 ps / 142.1 to 170.8 ps
+     - 250.9 to 291.8 ps / 142.7 to 168.6 ps
+     - 246.4 to 288.8 ps / 139.5 to 167.4 ps
    * - ``hclk`` register arrival in the models, SS / FF
-     - 159.7 to 182.3 ps / 88.0 to 99.6 ps
-     - 162.6 to 180.4 ps / 89.4 to 103.1 ps
+     - 162.2 to 183.1 ps / 89.3 to 103.3 ps
+     - 169.7 to 188.7 ps / 92.1 to 103.8 ps
    * - mean register arrival in sign-off, ``clk`` SS / FF
-     - 272.3 / 156.2 ps
-     - 273.8 / 157.0 ps
+     - 272.2 / 156.0 ps
+     - 267.0 / 152.8 ps
    * - mean register arrival in sign-off, ``hclk`` SS / FF
-     - 171.0 / 93.9 ps
-     - 171.7 / 94.9 ps
+     - 173.8 / 96.2 ps
+     - 179.9 / 98.8 ps
    * - latest ``clk`` insertion with SRAM clock pins, SS, limit 350 ps
-     - 306.3 ps
-     - 308.5 ps
+     - 306.7 ps
+     - 305.1 ps
    * - skew among all ``clk`` sinks with SRAM pins, SS, limit 80 ps
-     - 22.8 ps (sign-off, flops only: 22.4 ps)
-     - 21.2 ps (21.0 ps)
+     - 21.4 ps (sign-off, flops only: 21.4 ps)
+     - 23.5 ps (21.7 ps)
    * - farthest port register from the mean arrival, SS, ``clk`` / ``hclk``
-     - +8.8 / +4.6 ps
-     - -11.2 / +4.5 ps
+     - +10.0 / +5.2 ps
+     - +9.7 / +4.9 ps
    * - outputs compared with sign-off, sign-off / models
-     - ``la_ready`` setup 175.1 / 172.4 ps, ``rq_channel[1]`` hold 52.7 / 51.9 ps
-     - ``coef_ready`` setup 165.1 / 160.8 ps, ``hrdata[20]`` hold 56.5 / 57.0 ps
+     - ``la_ready`` setup 125.5 / 118.6 ps (CRPR credit 13.0 ps), ``hrdata[2]`` hold
+       51.2 / 52.1 ps
+     - ``coef_ready`` setup 163.0 / 151.9 ps (CRPR credit 13.2 ps), ``hrdata[5]`` hold
+       53.3 / 54.3 ps
    * - ``hresetn`` removal at FF, sign-off / models (a bound)
-     - 19.2 / 28.8 ps
-     - 16.9 / 24.2 ps
+     - 17.1 / 27.2 ps
+     - 25.2 / 24.0 ps
    * - ports counted from the clock pins instead of the register arrival
-     - setup -90.1 ps (``la_ready``) at SS, hold -121.6 ps (``scan_in[4]``) at FF
-     - setup -107.5 ps (``md_valid``) at SS, hold -122.4 ps (``blk_satd[2]``) at FF
+     - setup -140.7 ps (``la_ready``) at SS, hold -127.9 ps (``scan_in[8]``) at FF
+     - setup -108.4 ps (``coef_ready``) at SS, hold -119.1 ps (``la_valid``) at FF
+
+An output's figure through the models may lie below sign-off's by its worst path's CRPR
+credit, since a model cannot carry the credit that sign-off takes for the clock path that
+the launching register shares with the budget register. The chip's own timing of the
+block through its models is therefore pessimistic by up to that credit at an output.
 
 .. list-table:: Slack at the ports through the models, in ps (views check)
    :header-rows: 1
@@ -530,84 +603,84 @@ The layouts are those of the release 1.1 run (a fresh clone of 3615c5c,
    * - coefficients
      - west
      - 450
-     - 111.6 (``coef_valid``)
-     - 46.3 (``coef_data[127]``)
-     - 78.0 (``coef_valid``)
-     - 37.6 (``coef_data[115]``)
+     - 97.3 (``coef_valid``)
+     - 34.7 (``coef_data[63]``)
+     - 59.8 (``coef_valid``)
+     - 38.8 (``coef_data[64]``)
    * - descriptors
      - west
      - 450
-     - 89.5 (``blk_row[5]``)
-     - 38.5 (``blk_satd[16]``)
-     - 70.7 (``blk_row[5]``)
-     - 34.1 (``blk_satd[2]``)
+     - 91.2 (``blk_row[4]``)
+     - 34.0 (``blk_hdr_bits[1]``)
+     - 70.2 (``blk_row[2]``)
+     - 36.4 (``blk_row[6]``)
    * - ``coef_ready``
      - west
      - 400
-     - 208.1
-     - 122.4
-     - 167.0
-     - 101.9
+     - 219.5
+     - 119.2
+     - 159.2
+     - 127.1
    * - lookahead
      - north
      - 550
-     - 156.9 (``la_data[49]``)
-     - 49.8 (``la_data[33]``)
-     - 83.2 (``la_valid``)
-     - 41.3 (``la_data[12]``)
+     - 154.0 (``la_data[50]``)
+     - 40.4 (``la_data[54]``)
+     - 71.6 (``la_valid``)
+     - 34.4 (``la_valid``)
    * - ``la_ready``
      - north
      - 400
-     - 180.7
-     - 128.7
-     - 174.7
-     - 66.5
+     - 130.6
+     - 114.8
+     - 195.4
+     - 65.1
    * - decisions
      - east
      - 400
-     - 315.7 (``md_valid``)
-     - 65.8 (``md_cost[30]``)
-     - 165.6 (``md_valid``)
-     - 65.3 (``md_cost[28]``)
+     - 324.2 (``md_valid``)
+     - 54.0 (``md_cost[31]``)
+     - 174.2 (``md_cost[15]``)
+     - 50.0 (``md_cost[26]``)
    * - row QP
      - east
      - 400
-     - 325.2 (``rq_valid``)
-     - 48.8 (``rq_channel[1]``)
-     - 252.3 (``rq_row[4]``)
-     - 54.0 (``rq_row[1]``)
+     - 330.0 (``rq_valid``)
+     - 53.3 (``rq_qp[1]``)
+     - 239.0 (``rq_qp[0]``)
+     - 65.5 (``rq_channel[0]``)
    * - AHB-Lite inputs
      - south
      - 1000
-     - 586.2 (``hsize[2]``)
-     - 25.8 (``hwdata[1]``)
-     - 600.5 (``hsize[1]``)
-     - 24.2 (``hresetn``)
+     - 596.0 (``hsize[1]``)
+     - 27.2 (``hresetn``)
+     - 596.1 (``hsize[1]``)
+     - 24.0 (``hresetn``)
    * - AHB-Lite outputs
      - south
      - 1000
-     - 596.9 (``hreadyout``)
-     - 53.0 (``hrdata[16]``)
-     - 677.8 (``hreadyout``)
-     - 56.0 (``hrdata[20]``)
+     - 669.8 (``hreadyout``)
+     - 52.0 (``hrdata[2]``)
+     - 628.0 (``hreadyout``)
+     - 54.6 (``hrdata[5]``)
    * - scan inputs
      - south
      - 400 / 363.6
-     - 312.3 (``scan_in[1]``)
-     - 34.4 (``scan_in[4]``)
-     - 268.9 (``scan_in[7]``)
-     - 35.4 (``scan_in[3]``)
+     - 332.3 (``scan_in[3]``)
+     - 27.8 (``scan_in[8]``)
+     - 276.7 (``scan_in[1]``)
+     - 36.7 (``scan_in[5]``)
    * - scan outputs
      - south
      - 400 / 363.6
-     - 268.4 (``scan_out[15]``)
-     - 57.0 (``scan_out[0]``)
-     - 218.7 (``scan_out[15]``)
-     - 57.8 (``scan_out[0]``)
+     - 283.8 (``scan_out[13]``)
+     - 56.3 (``scan_out[0]``)
+     - 258.2 (``scan_out[9]``)
+     - 60.3 (``scan_out[0]``)
    * - ``rst_n``
      - south
      - bound 1000 / 909
-     - 968.6 (overstated, see *Ports and timing*)
+     - 1026.5 (overstated, see *Ports and timing*)
      -
-     - 872.8 (overstated)
+     - 936.7 (overstated)
      -

@@ -446,10 +446,11 @@ only from 53,659 to 55,477 between 4 and 12 candidates, because the estimate uni
 one candidate a cycle and only the window sums and the choice grow with the count. So
 ``NUM_CANDIDATES`` stays at 8 (see the run record on the first synthesis).
 
-The planned size is now that of the signed-off layouts, about 69,000 placed cells with
-taps at 1.0 GHz and 71,000 at 1.1 GHz. Their cells by kind, as the cell-mix report counts
-them on the final database of the release 1.1 record run (run record *Release 1.1
-closure*):
+The planned size is now that of the signed-off layouts, about 72,000 placed cells with
+taps at 1.0 GHz and 71,000 at 1.1 GHz, the 1,056 spare cells among them (*Spare cells*).
+Their cells by kind, as the cell-mix report counts them on the final database of the
+release 2.0 record run (run record *Release 2.0 closure*), with the spares in logic,
+registers and clock gates:
 
 .. list-table:: Final layout by kind
    :header-rows: 1
@@ -460,55 +461,55 @@ closure*):
      - cells, 1.1 GHz
      - area (um2)
    * - logic
-     - 41,981
-     - 4,769
-     - 42,322
-     - 4,820
+     - 44,566
+     - 4,947
+     - 43,208
+     - 4,911
    * - registers (scan flops and lockup latches)
-     - 13,750
-     - 5,015
-     - 13,750
-     - 5,015
+     - 13,845
+     - 5,052
+     - 13,846
+     - 5,050
    * - clock gates
-     - 378
-     - 99
-     - 378
-     - 99
+     - 426
+     - 112
+     - 426
+     - 112
    * - clock tree buffers
-     - 864
-     - 207
-     - 914
-     - 229
+     - 1,067
+     - 243
+     - 1,020
+     - 249
    * - timing-repair buffers
-     - 4,325
-     - 336
-     - 5,592
-     - 425
+     - 4,683
+     - 407
+     - 4,653
+     - 392
    * - port buffers
-     - 414
-     - 30
-     - 409
+     - 420
+     - 31
+     - 413
      - 30
    * - hold buffers
-     - 2,817
-     - 192
-     - 2,903
-     - 195
+     - 2,699
+     - 185
+     - 2,971
+     - 206
    * - taps
      - 4,386
      - 128
      - 4,386
      - 128
    * - placed, in all
-     - 68,915
-     - 10,775
-     - 70,654
-     - 10,941
+     - 72,092
+     - 11,104
+     - 70,923
+     - 11,077
    * - fill and decap
-     - 76,825
-     - 9,350
-     - 76,041
-     - 9,184
+     - 76,222
+     - 9,021
+     - 75,548
+     - 9,048
 
 Most of the logic is the 512 threshold comparators of ``zero_qp`` and the products of the
 row estimate, and most of the register area is the scan flops. Nothing was added to reach

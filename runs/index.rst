@@ -149,3 +149,23 @@ built. Area is standard-cell area in um2, macros excluded.
      - 0
      - 0
      - 10660 / 10826
+   * - :doc:`15_release_2_0_sources`
+     - bfad744, 22baa03
+     - ECO 1 folded into the sources, the row store proved equal to release 1.2's; spare
+       islands placed at both grades; the spares' equivalence reference
+     - -
+     - -
+     - -
+     - 0
+     -
+     -
+   * - :doc:`16_release_2_0_closure`
+     - 22baa03, 3d0606e
+     - both grades with spare islands to GDS, three record runs: SIGNOFF PASS at both
+       grades, every own check passing; rows recorded
+     - +20.1 / +19.3
+     - 0
+     - +12.9 / +12.1
+     - 0
+     - 0
+     - 10976 / 10949
