@@ -209,7 +209,9 @@ in release 1.2's work, and 42 s at 1.0 GHz with a layout and a sign-off run besi
 release 2.0's. Over 40 s the sign-off notes that gate-level runs and mutants grow slow.
 
 Mutants in release 1.2's work, on the patched copy: 28 of 30 caught in the main draw and
-19 of 20 in the control draw, with lines at 99.8% and branches at 98.7%. A mutant that set a valid bit of
+19 of 20 in the control draw, with lines at 99.8% and branches at 98.7%. Release 2.0's
+sources, with the late bit built for each channel, gave the same at both grades in the
+record runs (run record *Release 2.0 closure*), with the same three survivors. A mutant that set a valid bit of
 word 9 of the row store when its record was used survived a first version of the run,
 whose four-channel part started at row 100 of channel 2 and so never reused that word's
 entries. It is caught now that the part starts at row 144. The three that survive are the
