@@ -169,3 +169,14 @@ built. Area is standard-cell area in um2, macros excluded.
      - 0
      - 0
      - 10976 / 10949
+   * - :doc:`17_release_2_0`
+     - 3d0606e
+     - both grades from a clean checkout, views, their check and the comparison with
+       release 1.2's, sign-off with the release bars: SIGNOFF PASS at both grades, 18 of
+       18 steps
+     - +20.1 / +19.3
+     - 0
+     - +12.9 / +12.1
+     - 0
+     - 0
+     - 10976 / 10949
