@@ -15,7 +15,7 @@ VIEWS = $(addprefix $(FINAL_DIR)/,$(VIEW_NAMES))
 VIEW_SESSION = $(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_DIR=$(abspath $(FINAL_DIR))
 
 .PHONY: cts global-route route final views clock-report cell-mix loop-report-final scan-hops \
-	slack-classes slack-classes-place slack-classes-final sram-checks
+	slack-classes slack-classes-place slack-classes-final sram-checks path-detail
 
 # The flow restarts a stage when its database is gone. A changed hook removes the
 # database of its own stage; a changed setting removes the clock tree's, since the
@@ -189,3 +189,12 @@ compare-views: views
 views-reference:
 	$(PYTHON) scripts/view_reference.py write --views $(or $(REFERENCE_VIEWS),$(error REFERENCE_VIEWS names the release's views folder)) \
 	  --commit $(or $(REFERENCE_COMMIT),$(error REFERENCE_COMMIT names the release's commit)) --out $(VIEWS_REFERENCE_DIR)
+
+# One setup path in detail on the final database: cell by cell with places, and what
+# stands in the box the path spans. DETAIL_FROM in the environment names the launching
+# register and DETAIL_TO the capturing register's data pin, as the timing reports print
+# them (through the environment, since the names hold the dollar sign).
+path-detail: final
+	$(FINISH_FLOW) $(FLOW_KEEP) run RUN_SCRIPT=$(CURDIR)/scripts/path_detail.tcl \
+	  RUN_LOG_NAME_STEM=path_detail CORNERS=slow \
+	  DETAIL_DB=$(abspath $(PNR_RESULTS))/6_final.odb DETAIL_SPEF=$(abspath $(PNR_RESULTS))/6_final.spef

@@ -314,8 +314,9 @@ the row store.
 
 Every class stays above its bar, and the loops are positive with no exception. The
 closest is the mode decision at 1.0 GHz, +11.3 ps against its bar of +10 ps, from
-``u_mode_decision.bits2[3]`` to ``cost_low3[15]``; it was +31.4 ps in release 1.2 and the
-cause of the loss was not traced. It is also sign-off's worst setup path at that grade
+``u_mode_decision.bits2[3]`` to ``cost_low3[15]``; it was +31.4 ps in release 1.2. The cause
+of the loss, another netlist of the unchanged unit from synthesis, is traced in run record
+*Mode decision at 1.0 GHz, traced*. It is also sign-off's worst setup path at that grade
 (+20.1 ps). At 1.1 GHz the loops (-4.4 ps), the clock gate enables (-8.2 ps), the SRAM inputs and
 the crossings lost slack and every other class gained, and the estimate unit, which sat
 0.9 ps above its bar, keeps 4.0 ps. The stale-record paths keep

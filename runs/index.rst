@@ -180,3 +180,14 @@ built. Area is standard-cell area in um2, macros excluded.
      - 0
      - 0
      - 10976 / 10949
+   * - :doc:`18_mode_decision_trace`
+     - 3d0606e, 3615c5c
+     - the mode decision's worst path at 1.0 GHz read on release 2.0's and release 1.1's
+       final databases: another netlist of the unchanged unit from synthesis, not the
+       spare islands
+     - +20.1
+     -
+     -
+     -
+     -
+     -
