@@ -528,6 +528,22 @@ module rcmd_tb;
     end
   end
 
+  // ERROR is hresp high for two cycles with hreadyout low in the first, so hresp high with
+  // hreadyout high is only its second cycle, and that cycle always follows the first
+  bit error_first_seen;
+
+  always @(posedge hclk) begin
+    if (outputs_checked && hresetn === 1'b1) begin
+      if (hresp === 1'b1 && hreadyout === 1'b1 && !error_first_seen) begin
+        report::fail("hresp and hreadyout high without an ERROR cycle with hreadyout low before it");
+      end
+      if (error_first_seen && (hresp !== 1'b1 || hreadyout !== 1'b1)) begin
+        report::fail($sformatf("ERROR's first cycle followed by hresp %b, hreadyout %b", hresp, hreadyout));
+      end
+    end
+    error_first_seen = hresetn === 1'b1 && hresp === 1'b1 && hreadyout === 1'b0;
+  end
+
   task automatic bus_idle();
     hsel <= 1'b0;
     htrans <= 2'b00;
@@ -2994,6 +3010,7 @@ module rcmd_tb;
     row_qps_seen = 0;
     alternative_seen = 0;
     hreadyout_reported = 0;
+    error_first_seen = 0;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
