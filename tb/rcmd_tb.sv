@@ -680,15 +680,47 @@ module rcmd_tb;
     aborted = command.aborted;
   endtask
 
-  // A write that discards the open row sweeps the banks, and STATUS.idle is 0 until the
-  // sweep ends, so the next protected write waits for it
+  // A write that discards the open row starts a bank sweep, which leaves STATUS.idle alone
+  // and shows only in coef_ready once intake is enabled. A discard during a sweep queues a
+  // second one, and coef_ready must be high again at most this many cycles after the data
+  // phase of the last discarding write ends.
+  localparam int SWEEP_CYCLES = 270;
+
+  bit sweep_pending;
+  longint sweep_write_cycle;
+
+  // Every write that the block answered with OKAY
+  function automatic void note_write(logic [11:0] addr, logic [31:0] data);
+    if ((addr == ADDR_CTRL && data[1] != model.four_channel)
+        || (addr >= ADDR_THRESHOLD && addr < ADDR_LAMBDA)) begin
+      sweep_pending = 1;
+      sweep_write_cycle = cycle;
+    end
+    model.apply_write(addr, data);
+  endfunction
+
+  // With intake enabled after a discarding write, coef_ready rises once the banks are clear
+  task automatic wait_sweep(output longint cycles);
+    cycles = 0;
+    if (!sweep_pending || !model.enable) begin
+      return;
+    end
+    while (coef_ready !== 1'b1 && cycle - sweep_write_cycle <= SWEEP_CYCLES) begin
+      @(posedge clk);
+    end
+    cycles = cycle - sweep_write_cycle;
+    sweep_pending = 0;
+    report::count();
+    if (coef_ready !== 1'b1) begin
+      report::fail($sformatf("coef_ready still low %0d cycles after the last discarding write", cycles));
+    end
+  endtask
+
   task automatic reg_write(logic [11:0] addr, logic [31:0] data, bit expect_error = 0);
     logic [31:0] unused;
     bit error;
     bit aborted;
-    bit sweeps;
-    sweeps = (addr == ADDR_CTRL && data[1] != model.four_channel)
-           || (addr >= ADDR_THRESHOLD && addr < ADDR_LAMBDA);
+    longint sweep_cycles;
     ahb_access(1, addr, 3'd2, data, unused, error, aborted);
     report::count();
     if (aborted) begin
@@ -700,10 +732,8 @@ module rcmd_tb;
                      error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
     end
     if (!error) begin
-      model.apply_write(addr, data);
-      if (sweeps) begin
-        wait_idle();
-      end
+      note_write(addr, data);
+      wait_sweep(sweep_cycles);
     end
   endtask
 
@@ -737,6 +767,8 @@ module rcmd_tb;
     int waits;
     int idle_first;
     bit error;
+    logic [2:0] burst;
+    bit sequential;
   } bus_op_t;
 
   function automatic bus_op_t block_op(bit write, logic [11:0] addr, logic [31:0] wdata = 0,
@@ -749,6 +781,8 @@ module rcmd_tb;
     op.waits = 0;
     op.idle_first = idle_first;
     op.error = error;
+    op.burst = 3'd0;
+    op.sequential = 0;
     return op;
   endfunction
 
@@ -761,6 +795,8 @@ module rcmd_tb;
     op.waits = waits;
     op.idle_first = 0;
     op.error = 0;
+    op.burst = 3'd0;
+    op.sequential = 0;
     return op;
   endfunction
 
@@ -769,13 +805,25 @@ module rcmd_tb;
   int bus_address_op;
   int bus_idle_left;
 
+  // An INCR16 write burst to the block, one word a beat from addr
+  task automatic push_burst_write(logic [11:0] addr, logic [31:0] wdata [16]);
+    for (int i = 0; i < 16; i++) begin
+      bus_op_t op;
+      op = block_op(1, addr + 12'(4 * i), wdata[i]);
+      op.burst = 3'b111;
+      op.sequential = i > 0;
+      bus_ops.push_back(op);
+    end
+  endtask
+
   // The next operation goes on the bus once its IDLE cycles are spent, else IDLE does
   task automatic bus_present();
     if (bus_next < bus_ops.size() && bus_idle_left == 0) begin
       hsel <= bus_ops[bus_next].to_block;
       other_hsel <= !bus_ops[bus_next].to_block;
       haddr <= bus_ops[bus_next].addr;
-      htrans <= 2'b10;
+      htrans <= bus_ops[bus_next].sequential ? 2'b11 : 2'b10;
+      hburst <= bus_ops[bus_next].burst;
       hwrite <= bus_ops[bus_next].write;
       hsize <= 3'd2;
       other_waits <= bus_ops[bus_next].waits;
@@ -785,6 +833,7 @@ module rcmd_tb;
       hsel <= 1'b0;
       other_hsel <= 1'b0;
       htrans <= 2'b00;
+      hburst <= 3'd0;
       hwrite <= 1'b0;
       bus_address_op = -1;
     end
@@ -847,7 +896,7 @@ module rcmd_tb;
                          op.write ? "write" : "read", op.addr, error ? "ERROR" : "OKAY", data_waits,
                          op.error ? "ERROR" : "OKAY"));
         end else if (!error && op.write) begin
-          model.apply_write(op.addr, op.wdata);
+          note_write(op.addr, op.wdata);
         end else if (!error && ahb_rdata_seen !== model.read_value(op.addr)) begin
           report::fail($sformatf("read of %0h on the shared bus: seen %0h, expected %0h", op.addr,
                          ahb_rdata_seen, model.read_value(op.addr)));
@@ -1737,6 +1786,7 @@ module rcmd_tb;
     // Reset values
     check_configuration("after reset");
     check_state("after reset");
+    sweeps_keep_idle();
 
     // Table and register readback
     for (int q = 0; q < 64; q++) begin
@@ -1912,6 +1962,70 @@ module rcmd_tb;
     reg_expect(ADDR_STATUS, model.status_value(1), "STATUS after clearing all");
     reg_expect(ADDR_STATUS, 32'h0000_0003, "STATUS clear");
     status_meetings();
+  endtask
+
+  // STATUS read back to back for longer than the sweeps may take, then the given registers.
+  // A read takes at least six hclk cycles, so at least 12 core cycles.
+  task automatic push_sweep_reads(logic [11:0] addrs [$]);
+    for (int i = 0; i < SWEEP_CYCLES / 12 + 2; i++) begin
+      bus_ops.push_back(block_op(0, ADDR_STATUS));
+    end
+    foreach (addrs[i]) begin
+      bus_ops.push_back(block_op(0, addrs[i]));
+    end
+  endtask
+
+  // Bank sweeps against protected writes, with intake off and no beat sent. Each group
+  // starts with a write that discards the open row, and the writes after it follow in the
+  // next address phase that the bus allows.
+  task automatic sweeps_keep_idle();
+    logic [31:0] burst_data [16];
+    logic [11:0] burst_addrs [$];
+    longint sweep_cycles;
+
+    // Threshold writes, then other protected registers
+    bus_ops.delete();
+    bus_ops.push_back(block_op(1, ADDR_THRESHOLD + 12'd20, 32'd100));
+    bus_ops.push_back(block_op(1, ADDR_THRESHOLD + 12'd24, 32'd200));
+    bus_ops.push_back(block_op(1, ADDR_LAMBDA + 12'd20, 32'h0000_1234));
+    bus_ops.push_back(block_op(1, ADDR_INV_STEP + 12'd24, 32'h0000_8765));
+    bus_ops.push_back(block_op(1, ADDR_BUCKET_SIZE, 32'h00AB_CDEF));
+    bus_ops.push_back(block_op(1, ADDR_INIT_QP, 32'd17));
+    bus_ops.push_back(block_op(1, ADDR_DEFAULT_RATIO, 32'h0000_0C00));
+    push_sweep_reads('{ADDR_THRESHOLD + 12'd20, ADDR_THRESHOLD + 12'd24, ADDR_LAMBDA + 12'd20,
+                       ADDR_INV_STEP + 12'd24, ADDR_BUCKET_SIZE, ADDR_INIT_QP, ADDR_DEFAULT_RATIO,
+                       ADDR_ROW_QP});
+    shared_bus();
+
+    // A channel mode change, then protected writes
+    bus_ops.delete();
+    bus_ops.push_back(block_op(1, ADDR_CTRL, 32'd2));
+    bus_ops.push_back(block_op(1, ADDR_THRESHOLD + 12'd28, 32'd300));
+    bus_ops.push_back(block_op(1, ADDR_EST_A, 32'h0300_0280));
+    bus_ops.push_back(block_op(1, ADDR_RATE_NZ, 32'h0000_3028));
+    bus_ops.push_back(block_op(1, ADDR_DEFAULT_TARGET, 32'h0000_4321));
+    push_sweep_reads('{ADDR_CTRL, ADDR_THRESHOLD + 12'd28, ADDR_EST_A, ADDR_RATE_NZ,
+                       ADDR_DEFAULT_TARGET, ADDR_ROW_QP, ADDR_ROW_QP + 12'd12,
+                       ADDR_FULLNESS + 12'd4});
+    shared_bus();
+
+    // An INCR16 burst of thresholds with intake enabled right after it
+    bus_ops.delete();
+    for (int i = 0; i < 16; i++) begin
+      burst_data[i] = 32'(1000 + 37 * i);
+      burst_addrs.push_back(ADDR_THRESHOLD + 12'(4 * (16 + i)));
+    end
+    push_burst_write(ADDR_THRESHOLD + 12'd64, burst_data);
+    bus_ops.push_back(block_op(1, ADDR_CTRL, 32'd3));
+    shared_bus();
+    wait_sweep(sweep_cycles);
+    $display("coef_ready high %0d cycles after the last write of the burst", sweep_cycles);
+    bus_ops.delete();
+    foreach (burst_addrs[i]) begin
+      bus_ops.push_back(block_op(0, burst_addrs[i]));
+    end
+    shared_bus();
+    reg_write(ADDR_CTRL, 32'd2);
   endtask
 
   // A write of one to a status bit against a new event on it. The write reaches the core
@@ -3011,6 +3125,8 @@ module rcmd_tb;
     alternative_seen = 0;
     hreadyout_reported = 0;
     error_first_seen = 0;
+    sweep_pending = 0;
+    sweep_write_cycle = 0;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
