@@ -2341,6 +2341,77 @@ module rcmd_tb;
     configure(32'h0100_0000, 32'h0000_4000, 32'h0000_4000, 0, 0);
     traffic(8'd40, 2, 200);
     finish_stream("rows after the second core reset");
+    resets_across_accesses();
+  endtask
+
+  // A core reset that falls offset_ns after the address phase of an access to LAMBDA[q],
+  // held for three core cycles. The access ends ERROR, or OKAY if the core completed it
+  // first, and the reset then clears the table.
+  task automatic access_across_reset(bit write, int q, logic [31:0] value, real offset_ns,
+                                     output bit error, output bit wrong);
+    logic [11:0] addr;
+    logic [31:0] data;
+    bit aborted;
+    addr = ADDR_LAMBDA + 12'(4 * q);
+    @(ahb_edge);
+    fork
+      ahb_transfer(write, addr, 3'd2, value, 0, data, error, aborted);
+      begin
+        repeat (2) @(ahb_edge);
+        report::count();
+        if (ahb_hready_seen !== 1'b1) begin
+          report::fail("the address phase before the core reset was not taken at once");
+        end
+        #(offset_ns);
+        rst_n = 1'b0;
+        model.reset();
+        repeat (3) @(posedge clk);
+        rst_n <= 1'b1;
+      end
+    join
+    wrong = write ? !error : (!error && data !== value);
+    report::count();
+    if (aborted) begin
+      report::fail($sformatf("access to LAMBDA[%0d] aborted by a core reset", q));
+    end else if (wrong && write) begin
+      report::fail($sformatf("refused write of LAMBDA[%0d] ended OKAY, core reset %0.2f ns after its address phase",
+                     q, offset_ns));
+    end else if (wrong) begin
+      report::fail($sformatf("read of LAMBDA[%0d] ended OKAY with %0h, written %0h, core reset %0.2f ns after its address phase",
+                     q, data, value, offset_ns));
+    end
+    wait_ready();
+    reg_expect(addr, model.read_value(addr), $sformatf("LAMBDA[%0d] after the core reset", q));
+  endtask
+
+  // The core reset falls at steps of 250 ps from the address phase of a read of a value
+  // just written, and of a write that is refused because intake is enabled
+  task automatic resets_across_accesses();
+    string outcomes;
+    string name;
+    bit error;
+    bit wrong;
+    reg_write(ADDR_CTRL, 32'd0);
+    for (int write = 0; write < 2; write++) begin
+      outcomes = "";
+      for (int step = 0; step <= 100; step++) begin
+        int q;
+        logic [31:0] value;
+        q = step % 64;
+        value = {16'd0, 16'h8000 | 16'(step * 331)};
+        if (write) begin
+          reg_write(ADDR_CTRL, 32'd1);
+        end else begin
+          reg_write(ADDR_LAMBDA + 12'(4 * q), value);
+        end
+        access_across_reset(write[0], q, value, 0.25 * step, error, wrong);
+        outcomes = {outcomes, wrong ? "X" : error ? "E" : "K"};
+      end
+      name = write ? "refused write" : "read";
+      $display("core reset 0 to 25 ns after the address phase of a %s, in steps of 0.25 ns (E ERROR, K OKAY, X wrong):",
+               name);
+      $display("  %s", outcomes);
+    end
   endtask
 
   // Fabric reset in mid-traffic
