@@ -2683,6 +2683,37 @@ module rcmd_tb;
     stim.push_pair(2'd1, 0, 10, 0);
     stim.push_pair(2'd1, 1, 20, 1);
     finish_stream("row ended by a channel change");
+    unequal_sizes();
+  endtask
+
+  // One channel, a row open, then a last pair whose candidates have sizes of one class
+  // that differ: compared as a pair, with pair_error set
+  task automatic unequal_sizes();
+    logic [1:0] first_size [2] = '{2'd0, 2'd2};
+    logic [31:0] status;
+    bit error;
+
+    reg_write(ADDR_CTRL, 32'd2);
+    reg_write(ADDR_CTRL, 32'd0);
+    reg_write(ADDR_CTRL, 32'd1);
+    reg_write(ADDR_STATUS, 32'h0000_1F00);
+    for (int i = 0; i < 2; i++) begin
+      logic [7:0] row;
+      row = 8'(50 + i);
+      stim.push_record(stim.random_record(0, row + 8'd1));
+      wait_records_done();
+      stim.push_pair(2'd1, 0, row, 0);
+      stim.push_block(stim.descriptor(0, first_size[i], 0, row, 1));
+      stim.push_block(stim.descriptor(1, first_size[i] + 2'd1, 0, row, 1));
+      finish_stream($sformatf("pair of sizes %0d and %0d", first_size[i], first_size[i] + 2'd1));
+      reg_read(ADDR_STATUS, status, error);
+      report::count();
+      if (error || status[STATUS_PAIR_ERROR] !== 1'b1) begin
+        report::fail($sformatf("a candidate 1 block of size %0d after a candidate 0 of size %0d left STATUS %0h",
+                       first_size[i] + 2'd1, first_size[i], status));
+      end
+      reg_write(ADDR_STATUS, 32'h0000_1F00);
+    end
   endtask
 
   // Short rows of the workload generator with stalls, under a seed
