@@ -279,10 +279,13 @@ module ahb_bridge (
     end
   end
 
-  // Core half
+  // Core half. The request synchronizer resets to a seen request, so that a request level
+  // left high over a core reset is not taken as a new one.
   logic request_sync;
 
-  sync_2ff u_request_sync (
+  sync_2ff #(
+    .RESET_VALUE (1'b1)
+  ) u_request_sync (
     .clk      (clk),
     .rst      (core_rst),
     .data_in  (request_level),
@@ -306,8 +309,8 @@ module ahb_bridge (
     .gated_clk   (core_step_clk)
   );
 
-  // Out of reset the core half waits for a low request level, so that a request left
-  // high from before a core reset is never taken
+  // Out of reset the core half waits in CORE_RELEASE until the synchronized request is
+  // low, which the fabric half gives once it has seen core_ready fall
   always_ff @(posedge core_step_clk) begin
     if (core_rst) begin
       core_step <= CORE_RELEASE;
@@ -341,24 +344,20 @@ module ahb_bridge (
     end
   end
 
-  // Answer held for the fabric half
+  // Answer held for the fabric half. It has no reset, because the fabric half may still
+  // read it under a stale acknowledge for two hclk edges after a core reset.
   logic answer_clk;
 
   clock_gate u_answer_gate (
     .clk         (clk),
-    .enable      (reg_done | core_rst),
+    .enable      (reg_done),
     .test_enable (scan_en),
     .gated_clk   (answer_clk)
   );
 
   always_ff @(posedge answer_clk) begin
-    if (core_rst) begin
-      held_rdata <= '0;
-      held_error <= 1'b0;
-    end else begin
-      held_rdata <= reg_rdata;
-      held_error <= reg_error;
-    end
+    held_rdata <= reg_rdata;
+    held_error <= reg_error;
   end
 
 endmodule

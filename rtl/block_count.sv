@@ -153,7 +153,7 @@ module block_count
       pair_sum1 <= pair_sum;
       first1 <= in_info.first;
       last1 <= in_info.last;
-      info1.size_class <= in_info.size_class;
+      info1.size <= in_info.size;
       info1.cand <= in_info.cand;
       info1.mode <= in_info.mode;
       info1.hdr_bits <= in_info.hdr_bits;
@@ -224,7 +224,7 @@ module block_count
     logic update;
     logic total_clk;
 
-    assign update = valid2 & (info2.size_class == 1'(s));
+    assign update = valid2 & (info2.size[1] == 1'(s));
 
     clock_gate u_total_gate (
       .clk         (clk),

@@ -16,10 +16,7 @@ module coef_intake
   input  logic [NUM_LANES*MAG_WIDTH-1:0]        coef_data,
   input  logic                                  coef_last,
   input  logic                                  blk_cand,
-  // Only the size class, blk_size[1], is used
-  // verilator lint_off UNUSEDSIGNAL
   input  logic [1:0]                            blk_size,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic [5:0]                            blk_mode,
   input  logic [11:0]                           blk_hdr_bits,
   input  logic [23:0]                           blk_satd,
@@ -92,7 +89,7 @@ module coef_intake
 
   // The held block's descriptor, loaded with each first beat
   logic       hold_cand;
-  logic       hold_size_class;
+  logic [1:0] hold_size;
   logic [5:0] hold_mode;
   logic [11:0] hold_hdr_bits;
   logic [23:0] hold_satd;
@@ -209,7 +206,7 @@ module coef_intake
   always_ff @(posedge hold_block_clk) begin
     if (core_rst) begin
       hold_cand <= 1'b0;
-      hold_size_class <= 1'b0;
+      hold_size <= '0;
       hold_mode <= '0;
       hold_hdr_bits <= '0;
       hold_satd <= '0;
@@ -218,7 +215,7 @@ module coef_intake
       hold_row_end <= 1'b0;
     end else begin
       hold_cand <= blk_cand;
-      hold_size_class <= blk_size[1];
+      hold_size <= blk_size;
       hold_mode <= blk_mode;
       hold_hdr_bits <= blk_hdr_bits;
       hold_satd <= blk_satd;
@@ -353,7 +350,7 @@ module coef_intake
     info.first = hold_first;
     info.last = hold_last;
     info.bin_enable = bin_enable;
-    info.size_class = hold_size_class;
+    info.size = hold_size;
     info.cand = hold_cand;
     info.mode = hold_mode;
     info.hdr_bits = hold_hdr_bits;

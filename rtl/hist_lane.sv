@@ -284,6 +284,7 @@ module hist_lane
     end
   end
 
-  assign idle = ~(valid1 | valid2 | valid3 | valid4);
+  // Only updates count: a sweep's drains touch the bank alone and leave the block idle
+  assign idle = ~((valid1 & ~clear1) | (valid2 & ~clear2) | (valid3 & ~clear3) | (valid4 & ~clear4));
 
 endmodule

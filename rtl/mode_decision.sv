@@ -43,7 +43,7 @@ module mode_decision
   // What the decision needs of a block
   typedef struct packed {
     logic        cand;
-    logic        size_class;
+    logic [1:0]  size;
     logic [5:0]  mode;
     logic [11:0] hdr_bits;
     logic        row_end;
@@ -134,10 +134,10 @@ module mode_decision
   logic                          stage1_clk;
 
   assign rate_product = (RATE_PRODUCT_WIDTH - 3)'((RATE_PRODUCT_WIDTH'(in_nz)
-                                                  * RATE_PRODUCT_WIDTH'(cfg_rate_nz[in_info.size_class])) >> 3);
+                                                  * RATE_PRODUCT_WIDTH'(cfg_rate_nz[in_info.size[1]])) >> 3);
 
   assign tag.cand = in_info.cand;
-  assign tag.size_class = in_info.size_class;
+  assign tag.size = in_info.size;
   assign tag.mode = in_info.mode;
   assign tag.hdr_bits = in_info.hdr_bits;
   assign tag.row_end = in_info.row_end;
@@ -227,7 +227,7 @@ module mode_decision
   logic [31:0] wait_cost;
   logic [5:0]  wait_mode;
   logic [11:0] wait_hdr_bits;
-  logic        wait_size_class;
+  logic [1:0]  wait_size;
 
   // Stage 4: pairing and decision. The cost stays below 2^26, so its saturation to 32 bits
   // needs no logic. The comparison with the waiting cost is made from the two product
@@ -270,12 +270,12 @@ module mode_decision
       wait_cost <= '0;
       wait_mode <= '0;
       wait_hdr_bits <= '0;
-      wait_size_class <= 1'b0;
+      wait_size <= '0;
     end else begin
       wait_cost <= cost3;
       wait_mode <= tag3.mode;
       wait_hdr_bits <= tag3.hdr_bits;
-      wait_size_class <= tag3.size_class;
+      wait_size <= tag3.size;
     end
   end
 
@@ -331,7 +331,7 @@ module mode_decision
     end else begin
       md_valid <= decide;
       ev_pair_error <= lone_c0 | lone_c1 | break_c0
-                     | (paired & (tag3.size_class != wait_size_class));
+                     | (paired & (tag3.size != wait_size));
       close4 <= close3;
       row_closed <= close4;
 

@@ -290,7 +290,7 @@ module rcmd
       .in_valid          (zq_valid),
       .in_z              (zq_z[lane*Z_WIDTH +: Z_WIDTH]),
       .in_mag            (zq_mag[lane*MAG_WIDTH +: MAG_WIDTH]),
-      .in_size_class     (zq_info.size_class),
+      .in_size_class     (zq_info.size[1]),
       .in_bin_enable     (zq_info.bin_enable),
       .drain_valid       (drain_valid),
       .drain_bin         (drain_bin),

@@ -26,7 +26,7 @@ package rcmd_pkg;
     logic first;
     logic last;
     logic bin_enable;
-    logic size_class;
+    logic [1:0] size;
     logic cand;
     logic [5:0] mode;
     logic [11:0] hdr_bits;
@@ -37,7 +37,7 @@ package rcmd_pkg;
 
   // Descriptor of a finished block
   typedef struct packed {
-    logic size_class;
+    logic [1:0] size;
     logic cand;
     logic [5:0] mode;
     logic [11:0] hdr_bits;

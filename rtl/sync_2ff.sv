@@ -1,5 +1,7 @@
 // Two-flop synchronizer of one bit
-module sync_2ff (
+module sync_2ff #(
+  parameter logic RESET_VALUE = 1'b0
+) (
   input  logic clk,
   input  logic rst,
   input  logic data_in,
@@ -10,8 +12,8 @@ module sync_2ff (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      first_stage <= 1'b0;
-      data_out <= 1'b0;
+      first_stage <= RESET_VALUE;
+      data_out <= RESET_VALUE;
     end else begin
       first_stage <= data_in;
       data_out <= first_stage;

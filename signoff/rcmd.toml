@@ -41,8 +41,8 @@ reason = "lockup latches where a scan chain passes from hclk flops to clk flops"
 
 [[allow]]
 what = "unread_input"
-names = ["blk_size[0]", "htrans[0]", "hburst", "hprot", "la_data[58]", "la_data[59]", "la_data[60]", "la_data[61]", "la_data[62]", "la_data[63]"]
-reason = "the size class is blk_size[1]; AHB-Lite SEQ and NONSEQ are alike, and burst and protection are not decoded; record bits 63:58 are reserved (interface, Ports and Lookahead record)"
+names = ["htrans[0]", "hburst", "hprot", "la_data[58]", "la_data[59]", "la_data[60]", "la_data[61]", "la_data[62]", "la_data[63]"]
+reason = "AHB-Lite SEQ and NONSEQ are alike, and burst and protection are not decoded; record bits 63:58 are reserved (interface, Ports and Lookahead record)"
 
 # Clock-domain crossings, all inside the AHB bridge
 [[crossing]]
@@ -59,7 +59,7 @@ reason = "request words, loaded before the request level rises and held until th
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_bridge.held_rdata", "u_ahb_bridge.held_error"]
-reason = "response words, loaded before the acknowledge level rises and held until the request falls; the bus side reads them on the synchronized acknowledge"
+reason = "response words with no reset, loaded by the core's answer before the acknowledge level rises and unchanged until the next request is taken, which a core reset does not alter; the bus side reads them on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
