@@ -552,6 +552,12 @@ SRAM entry, empties the input register, clears every bucket and sets every chann
 row QP to ``INIT_QP``. A ``CTRL`` write that sets ``enable`` and changes ``four_channel``
 together is accepted when it is allowed, and intake starts after the sweep.
 
+A sweep takes 128 cycles, and ``STATUS.idle`` stays 1 through it, so further protected
+writes, discarding ones among them, are accepted at once. A discarding write that comes
+during a sweep starts a sweep of its own when the running one ends. With ``enable`` 1,
+``coef_ready`` is therefore high again at most 270 ``clk`` cycles after the data phase of
+the last discarding write ends (127 cycles after a lone one).
+
 Where requests meet
 -------------------
 

@@ -112,7 +112,9 @@ For a block of size class ``s`` with ``n`` coefficients nonzero at its row QP ``
 * ``J = sat(blk_satd + rnd(LAMBDA[P] * bits, 8), 32)``
 
 The header bits of the row are the sum of ``blk_hdr_bits`` of every block that was
-decided as the winner or alone, saturated to 32 bits.
+decided as the winner or alone, saturated to 32 bits. The block descriptor carries the
+whole ``blk_size``, and a pair whose two sizes differ in either bit sets ``pair_error``,
+while the rate and the bins take only the class bit.
 
 Row estimate
 ^^^^^^^^^^^^
@@ -202,7 +204,10 @@ Bank sweep
 
 After a core reset, and after a write that discards the open row, the row search walks
 all 128 addresses of the eight banks through the same drain path and writes zero. Intake
-waits for it.
+waits for it. A lane's ``idle`` counts only the updates in its pipeline, not the sweep's
+drain and clear operations, so the block stays idle during a sweep and protected writes
+are not refused. A discard during a sweep sets ``sweep_request`` again, and the next sweep
+starts when the running one ends, so two sweeps bound the wait for ``coef_ready``.
 
 Lookahead store
 ^^^^^^^^^^^^^^^
@@ -260,7 +265,7 @@ reset from it, and every clock gate is enabled while its domain's reset is asser
 gated registers see the reset. Pipeline data registers that are only read under their
 stage's valid flag (the estimate unit's products and the lane adder tree, for example)
 have no reset, which the four-state reset check shows to be safe at the outputs. There
-are three exceptions in ``ahb_bridge``:
+are five exceptions in ``ahb_bridge``:
 
 * the address and data registers of the request to the core, and the request level
   itself, keep their values through a fabric reset. Their gate is enabled only by
@@ -273,7 +278,14 @@ are three exceptions in ``ahb_bridge``:
   address phase in the first cycle after the release is therefore taken, and its data
   phase is held with ``hreadyout`` low until the synchronized reset has released;
 * a third synchronizer inside the bridge, not bypassed in test mode, makes ``hreadyout``
-  high as soon as ``hresetn`` falls, without a path through the test-mode bypass.
+  high as soon as ``hresetn`` falls, without a path through the test-mode bypass;
+* the core's answer (``held_rdata``, ``held_error``) has no reset and is loaded only by
+  ``reg_done``. For up to two ``hclk`` edges after a core reset the ``hclk`` half can still
+  see the acknowledge and core ready levels high and end the access with the held
+  answer, so that answer must stay as the core gave it;
+* the core's synchronizer of the request level resets to 1. After a core reset the core
+  half waits for the level to fall, which the ``hclk`` half makes once it sees core ready
+  low, so a request left high over the reset is never taken.
 
 ``coef_ready`` and ``la_ready`` are ANDed with the inverse of the synchronizer's output,
 which asserts together with ``rst_n``, so no beat is taken in the cycle that a reset
