@@ -34,7 +34,9 @@ foreach inst [$block getInsts] {
   }
 
   # Flop with asynchronous set and reset: no scan twin, so a mux goes in front of D.
-  # Its A2 input is the scan input that the stitching finds by the mux's name.
+  # Its A2 input is the scan input that the stitching finds by the mux's name. The mux is
+  # don't-touch, because repair after the tree once remapped one into a new cell with its
+  # inputs permuted, and the chain's trace lost it there.
   if {[regexp {^DFFASRHQNx1_(ASAP7_75t_\w+)$} $master_name -> suffix]} {
     set data_net [[$inst findITerm D] getNet]
     set inverter [odb::dbInst_create $block [$db findMaster INVx1_$suffix] "${name}_scan_invert"]
@@ -47,6 +49,7 @@ foreach inst [$block getInsts] {
     connect_pin $mux B1 $scan_enable_low
     connect_pin $mux B2 $data_net
     connect_pin $mux Y $mux_out
+    $mux setDoNotTouch 1
     [$inst findITerm D] disconnect
     connect_pin $inst D $mux_out
     incr muxed
