@@ -57,10 +57,12 @@ proc scan_cell_of {iterm} {
 
 # Next stop of a chain from a net: a scan input, a lockup latch's D or a scan output
 # port, reached directly or through the buffers and inverters of earlier repairs.
-# Returns {kind pin path}, path being those cells' inputs.
+# Returns {kind pin path}, path being those cells' inputs. Only a scan output counts as a
+# port: the last flop of a chain may also drive a functional output through an inverter,
+# and taking that port as the chain's end once rewired md_cost[31] onto the chain.
 proc chain_next {net {depth 0}} {
   foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
+    if {[string match scan_out* [$bterm getName]]} {
       return [list port $bterm {}]
     }
   }
@@ -204,6 +206,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       lappend segments [list $entry_net $cells $stop $path]
       set cells {}
       if {$kind eq "port"} {
+        set port_name [expr {[$stop getTypeName] eq "dbBTerm" ? [$stop getName] : [[$stop getInst] getName]}]
+        if {$port_name ne "scan_out\[$chain\]" && ![string match "port_buffer_scan_out_${chain}_*" $port_name]} {
+          utl::error FLW 753 "Chain $chain ends on $port_name, not on scan_out\[$chain\]"
+        }
         break
       }
       set net [[[$stop getInst] findITerm Q] getNet]
