@@ -235,6 +235,85 @@ without gaps, and no run has a gap. Release 1.1's check of the rule-1 lookup dea
 finds the deadline by search and does not compare it with the interface's 15 cycles; the
 rule-2 check does.
 
+Interface rules at the ports (after release 2.0)
+-------------------------------------------------
+
+Three rules of the interface were broken by release 2.0's RTL and are mended in the
+sources: an access that ends OKAY across a core reset returns the register's value, a
+bank sweep leaves ``STATUS.idle`` at 1, and a pair whose sizes differ within one size
+class sets ``pair_error``. The bench checks each at both grades, inside the runs they
+belong to, so the run count stays at twelve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it adds
+   * - every run
+     - on every ``hclk`` edge with ``hresetn`` high, ``hresp`` high with ``hreadyout`` high
+       only in the second cycle of an ERROR, right after a cycle with ``hresp`` high and
+       ``hreadyout`` low
+   * - ``core_reset``
+     - ``rst_n`` falling 0 to 25 ns after the edge that takes the address phase of a
+       ``LAMBDA[q]`` access, in 101 steps of 250 ps, held three ``clk`` cycles and
+       released on a ``clk`` edge: a read of the value just written must end ERROR or OKAY
+       with that value, a write refused because ``enable`` is 1 must end ERROR, and the
+       entry must read its reset value once ``STATUS.ready`` is 1
+   * - ``config``
+     - with intake off and no beat sent, a ``THRESHOLD[5]`` write followed in the next
+       address phases by six more protected writes, a ``CTRL`` write that sets
+       ``four_channel`` followed by four, and an INCR16 burst to ``THRESHOLD[16]`` to
+       ``THRESHOLD[31]`` followed by ``enable``: every write OKAY, 24 back-to-back
+       ``STATUS`` reads with ``idle`` and ``ready`` 1, every value read back, and
+       ``coef_ready`` high within the interface's 270 cycles of the last discarding
+       write. Every later write that enables intake after a discarding write is held to
+       the same bound
+   * - ``pairing_reset``
+     - in one-channel mode, a row closed by a 4x4 candidate 0 with an 8x8 candidate 1, and
+       one by a 16x16 with a 32x32: ``pair_error`` set, and the decision the scoreboard gives
+
+On release 2.0's RTL, 11 of the 12 runs fail at both grades, first on the refused
+``THRESHOLD[6]`` write (``write of 118 on the shared bus: ERROR after 10 wait states,
+expected OKAY``). With the bench's error limit lifted, reads ended OKAY with 0 when the
+reset fell 11.25 to 15.0 ns after the address phase at 1.0 GHz (9.75 to 15.0 ns, in three
+bands, at 1.1 GHz), refused writes ended OKAY in the same band, and both unequal pairs
+left ``STATUS`` at 3. On the mended RTL at 1.0 GHz the reads end ERROR up to 11.0 ns and
+OKAY with the value written from 11.25 ns on, refused writes end ERROR at every step, and
+``coef_ready`` was high 229 cycles after the last write of the burst (203 at 1.1 GHz).
+
+Each fault is also planted alone in a copy of the mended RTL by the sign-off's fault
+check at both grades, and the bench must fail there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch in ``tests/faults``
+     - plants
+     - fails in
+   * - ``held_answer_reset_2_0.patch``
+     - the held answer cleared by a core reset, the request synchronizer reset to 0
+     - ``core_reset`` (a read OKAY with 0 at 11.25 ns, 9.75 ns at 1.1 GHz)
+   * - ``sweep_clears_idle_2_0.patch``
+     - a lane ``idle`` that counts the sweep's drain and clear operations
+     - 11 runs, all but ``late_records``
+   * - ``size_class_pairing_2_0.patch``
+     - the pair compared by ``blk_size[1]`` alone
+     - ``pairing_reset``
+
+Each new check was also seen to fail once on a broken copy of the bench or the bridge:
+``hreadyout`` high in ERROR's first cycle, ``hresp`` low in its second, the sweep bound
+lowered to 200 cycles, the reset counted from the wrong edge, and the scoreboard not told
+of the reset. The bench's time in the sign-off's bench check at 1.0 GHz was 22.1 and
+23.8 s before these checks and 20.2 and 20.5 s after them, on a quiet machine (19.7 s at
+1.1 GHz). The reset sweep adds about 1.5 s, and the bench no longer waits for ``idle``
+after each threshold write.
+
+Two weaknesses remain. On release 2.0's RTL the sweep's refused writes fail the runs
+first, so the other two faults show in the sign-off runs only through their planted
+patches. The ``coef_ready`` bound is checked, but not the 127 cycles after a lone
+discarding write, and the count of cycles can start late when ``coef_ready`` is already
+high as the enabling write completes.
+
 Own checks
 ----------
 

@@ -72,3 +72,18 @@ reason = "the core reset pin is asynchronous and enters only the core reset sync
 [[fault]]
 patch = "tests/faults/stale_rule_1_1.patch"
 fails = "bench"
+
+# Release 2.0's three interface faults, each planted alone, must fail the bench: the held
+# answer cleared by a core reset, a lane idle that counts the sweep, and pairs compared
+# by size class
+[[fault]]
+patch = "tests/faults/held_answer_reset_2_0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sweep_clears_idle_2_0.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/size_class_pairing_2_0.patch"
+fails = "bench"
