@@ -1,34 +1,34 @@
 name,figure,value
 rcmd,bench_coef_per_cycle,7.9936
 rcmd,bench_rowqp_latency_cycles,120
-rcmd,cell_area_um2,10975.8
+rcmd,cell_area_um2,10950.2
 rcmd,core_area_um2,23837.1
 rcmd,die_area_um2,25209.7
-rcmd,excepted_endpoints,1174
+rcmd,excepted_endpoints,1180
 rcmd,exceptions,19
-rcmd,hold_slack_ns,0.012901
+rcmd,hold_slack_ns,0.010733
 rcmd,max_delays_ns,1
 rcmd,period_ns,1
-rcmd,power_mw,63.8025
-rcmd,setup_slack_ns,0.020105
-rcmd,synth_cells,58548
-rcmd,timed_endpoints,57844
-rcmd,wire_length_um,421817
+rcmd,power_mw,63.4083
+rcmd,setup_slack_ns,0.0241
+rcmd,synth_cells,58310
+rcmd,timed_endpoints,57890
+rcmd,wire_length_um,421304
 rcmd_1100,bench_coef_per_cycle,7.9936
 rcmd_1100,bench_rowqp_latency_cycles,120
-rcmd_1100,cell_area_um2,10949.2
+rcmd_1100,cell_area_um2,11146.8
 rcmd_1100,core_area_um2,23837.1
 rcmd_1100,die_area_um2,25209.7
-rcmd_1100,excepted_endpoints,1178
+rcmd_1100,excepted_endpoints,1180
 rcmd_1100,exceptions,19
-rcmd_1100,hold_slack_ns,0.01208
+rcmd_1100,hold_slack_ns,0.010979
 rcmd_1100,max_delays_ns,0.909
 rcmd_1100,period_ns,0.909
-rcmd_1100,power_mw,69.8448
-rcmd_1100,setup_slack_ns,0.019315
-rcmd_1100,synth_cells,57129
-rcmd_1100,timed_endpoints,57846
-rcmd_1100,wire_length_um,409911
+rcmd_1100,power_mw,69.7988
+rcmd_1100,setup_slack_ns,0.032438
+rcmd_1100,synth_cells,57475
+rcmd_1100,timed_endpoints,57890
+rcmd_1100,wire_length_um,417008
 rcmd_1100_eco1,bench_coef_per_cycle,7.9936
 rcmd_1100_eco1,bench_rowqp_latency_cycles,120
 rcmd_1100_eco1,cell_area_um2,10825.9
