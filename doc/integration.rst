@@ -274,11 +274,11 @@ streaming coefficients.
 Scan
 ----
 
-Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, each of 865 flops, 13,840 in
-all, the 96 spare flops among them. Chains 10 to 15 hold the ``hclk`` flops, which come
-first in a chain, and pass to ``clk`` flops through one lockup latch (``DLLx1``) each. The
-chains are put in clock-leaf order after the tree, so the share of ``hclk`` flops differs
-between the grades:
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, 13,851 flops in all, the 96
+spare flops among them: chains 0 to 10 hold 866 flops and chains 11 to 15 hold 865.
+Chains 10 to 15 hold the ``hclk`` flops, which come first in a chain, and pass to ``clk``
+flops through one lockup latch (``DLLx1``) each. The chains are put in clock-leaf order
+after the tree, so the share of ``hclk`` flops differs between the grades:
 
 .. list-table::
    :header-rows: 1
@@ -290,23 +290,29 @@ between the grades:
      - lockup latches
      - inversion
    * - 0 to 9
+     - 866
+     - 0
+     - 0
+     - 0
+     - no
+   * - 10
+     - 866
+     - 45
+     - 18
+     - 1
+     - no
+   * - 11 to 15
      - 865
-     - 0
-     - 0
-     - 0
-     - yes
-   * - 10 to 15
-     - 865
-     - 8, 43, 7, 29, 0, 15
-     - 26, 26, 8, 18, 13, 11
-     - 1 each with ``hclk`` flops
+     - 19, 14, 7, 2, 15
+     - 27, 12, 23, 13, 9
+     - 1 each
      - yes
 
-At 1.0 GHz chain 14 holds no ``hclk`` flop in release 2.0, so ``scan_in[14]`` is timed
-against ``clk`` (against ``hclk`` in release 1.2), and that chain has no lockup latch.
-Every chain inverts, because ASAP7's scan flop has only an inverting output and 865 is
-odd. After 865 shifts ``scan_out`` shows the complement of the bit that entered at
-``scan_in``.
+ASAP7's scan flop has only an inverting output, so a chain of odd length inverts. After
+865 shifts ``scan_out[11]`` to ``scan_out[15]`` show the complement of the bit that
+entered at ``scan_in``, and after 866 shifts ``scan_out[0]`` to ``scan_out[10]`` show the
+bit itself. Release 2.0's chains were 865 flops each and all inverted. The eleven flops
+more are the size bits that the beat and block descriptors now carry (*Interface mends*).
 The lengths and inversions come from tracing the netlist (``scripts/scan_chains.py``,
 which ``make scan-sim`` runs).
 
@@ -505,9 +511,103 @@ Through the models every port meets its budget at both grades, with at least 59.
 setup and 24.0 ps of hold. The largest loss is ``la_ready``'s setup at 1.0 GHz, 50.1 ps,
 which keeps 130.6 ps of its 400 ps budget.
 
-At 1.0 GHz ``scan_in[14]`` is timed against ``clk`` where release 1.2 timed it against
-``hclk``, because chain 14 now holds no ``hclk`` flop (*Scan*). The netlist, SPEF, GDS
-and constraints of a grade replace release 1.2's together with its models.
+At 1.0 GHz release 2.0 timed ``scan_in[14]`` against ``clk``, because its chain 14 held
+no ``hclk`` flop. The netlist, SPEF, GDS and constraints of a grade replace release 1.2's
+together with its models.
+
+Interface mends
+---------------
+
+The current layouts take the place of release 2.0's at both grades, again with nothing to
+change on the chip's side: the abstract is release 1.2's file byte for byte, and the die,
+pins, pin order and supply straps stay. Three rules of the interface that release 2.0
+broke hold now, and a driver that worked around them can stop doing so:
+
+* an access that a core reset meets ends with ERROR, or with OKAY and the register's
+  value if the core had completed it first (release 2.0 could return 0, and a refused
+  write could end OKAY);
+* a bank sweep leaves ``STATUS.idle`` at 1, so protected writes after a discarding write
+  are accepted at once. ``coef_ready`` is high again at most 270 ``clk`` cycles after the
+  last discarding write, with ``enable`` 1 (the interface, *Configuration writes*);
+* ``STATUS.pair_error`` is set for a pair whose sizes differ within one size class, a
+  4x4 with an 8x8 or a 16x16 with a 32x32.
+
+The block and beat descriptors now carry the whole ``blk_size``, so the block holds 11
+flops more and the scan chains changed length and inversion (*Scan*). A tester's shift
+patterns must follow the new chain table. Both grades were laid out again from the
+mended sources with the same floorplan, grid, spare islands and clock settings, so the
+Liberty models, netlist, SPEF and GDS are new. The worst setup at SS and hold at FF of
+each port group through the models, release 2.0 then now (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup at SS, 1.0 GHz
+     - hold at FF, 1.0 GHz
+     - setup at SS, 1.1 GHz
+     - hold at FF, 1.1 GHz
+   * - coefficients
+     - 97.3 to 95.1
+     - 34.7 to 39.9
+     - 59.8 to 101.4
+     - 38.8 to 40.1
+   * - descriptors
+     - 91.2 to 87.0
+     - 34.0 to 38.0
+     - 70.2 to 83.4
+     - 36.4 to 36.3
+   * - ``coef_ready``
+     - 219.5 to 295.5
+     - 119.2 to 100.5
+     - 159.2 to 180.3
+     - 127.1 to 104.6
+   * - lookahead
+     - 154.0 to 163.5
+     - 40.4 to 37.4
+     - 71.6 to 80.0
+     - 34.4 to 45.2
+   * - ``la_ready``
+     - 130.6 to 210.3
+     - 114.8 to 57.3
+     - 195.4 to 200.7
+     - 65.1 to 92.3
+   * - decisions
+     - 324.2 to 225.0
+     - 54.0 to 59.2
+     - 174.2 to 237.0
+     - 50.0 to 62.9
+   * - row QP
+     - 330.0 to 322.1
+     - 53.3 to 54.0
+     - 239.0 to 222.2
+     - 65.5 to 52.0
+   * - AHB-Lite inputs
+     - 596.0 to 540.6
+     - 27.2 to 22.6
+     - 596.1 to 596.0
+     - 24.0 to 24.6
+   * - AHB-Lite outputs
+     - 669.8 to 636.0
+     - 52.0 to 52.3
+     - 628.0 to 651.6
+     - 54.6 to 53.6
+   * - scan inputs
+     - 332.3 to 323.1
+     - 27.8 to 29.1
+     - 276.7 to 266.7
+     - 36.7 to 32.8
+   * - scan outputs
+     - 283.8 to 254.9
+     - 56.3 to 57.0
+     - 258.2 to 268.9
+     - 60.3 to 57.2
+
+Through the models every port meets its budget at both grades, with at least 80.0 ps
+of setup and 22.6 ps of hold. The 1.0 GHz setup figure of the AHB-Lite inputs is now
+``hresetn``'s recovery through the models, a bound. ``make compare-views`` lists 847 pin
+and corner pairs that moved by more than 0.5 ps against release 1.2's table at 1.0 GHz and
+850 at 1.1 GHz.
 
 Spare cells
 -----------
@@ -532,9 +632,10 @@ DRC and LVS.
 Figures
 -------
 
-The layouts are those of release 2.0's closure build (run record *Release 2.0 closure*),
-whose sign-off figures are the recorded rows and which the release run rebuilt from a
-fresh clone (run record *Release 2.0*). The views check figures come from the same build.
+The layouts are those of the mended sources' record run, whose sign-off figures are the
+recorded rows and which the release run rebuilt from a fresh clone (run records
+*Interface mends on new layouts* and *Interface mends, release run*). The views check
+figures come from the same build.
 
 .. list-table::
    :header-rows: 1
@@ -547,43 +648,43 @@ fresh clone (run record *Release 2.0*). The views check figures come from the sa
      - 187.866 x 134.19 um
      - the same
    * - static IR drop, ``VDD`` / ``VSS``, typical corner, pins ideal (estimate)
-     - 1.70% (11.9 mV) / 1.78% (12.5 mV)
-     - 1.87% (13.1 mV) / 1.96% (13.7 mV)
+     - 1.68% (11.8 mV) / 1.76% (12.3 mV)
+     - 1.86% (13.0 mV) / 1.95% (13.6 mV)
    * - power on the workload, typical corner (estimate)
-     - 63.8 mW, 53.0 mW of it in the SRAMs
-     - 69.8 mW, 58.2 mW of it in the SRAMs
+     - 63.4 mW, 52.7 mW of it in the SRAMs
+     - 69.8 mW, 57.8 mW of it in the SRAMs
    * - ``clk`` register arrival in the models behind a ``BUFx2`` driver, SS / FF
-     - 250.9 to 291.8 ps / 142.7 to 168.6 ps
-     - 246.4 to 288.8 ps / 139.5 to 167.4 ps
+     - 246.0 to 289.3 ps / 138.2 to 168.9 ps
+     - 250.6 to 295.2 ps / 142.8 to 173.6 ps
    * - ``hclk`` register arrival in the models, SS / FF
-     - 162.2 to 183.1 ps / 89.3 to 103.3 ps
-     - 169.7 to 188.7 ps / 92.1 to 103.8 ps
+     - 170.8 to 188.7 ps / 94.0 to 104.7 ps
+     - 159.5 to 177.3 ps / 87.0 to 100.7 ps
    * - mean register arrival in sign-off, ``clk`` SS / FF
-     - 272.2 / 156.0 ps
-     - 267.0 / 152.8 ps
+     - 268.0 / 154.0 ps
+     - 273.5 / 156.6 ps
    * - mean register arrival in sign-off, ``hclk`` SS / FF
-     - 173.8 / 96.2 ps
-     - 179.9 / 98.8 ps
+     - 179.5 / 99.1 ps
+     - 168.4 / 92.9 ps
    * - latest ``clk`` insertion with SRAM clock pins, SS, limit 350 ps
-     - 306.7 ps
-     - 305.1 ps
+     - 304.0 ps
+     - 310.3 ps
    * - skew among all ``clk`` sinks with SRAM pins, SS, limit 80 ps
-     - 21.4 ps (sign-off, flops only: 21.4 ps)
-     - 23.5 ps (21.7 ps)
+     - 25.1 ps (sign-off, flops only: 24.4 ps)
+     - 26.7 ps (27.8 ps)
    * - farthest port register from the mean arrival, SS, ``clk`` / ``hclk``
-     - +10.0 / +5.2 ps
-     - +9.7 / +4.9 ps
+     - -10.2 / -2.6 ps
+     - -8.9 / +4.6 ps
    * - outputs compared with sign-off, sign-off / models
-     - ``la_ready`` setup 125.5 / 118.6 ps (CRPR credit 13.0 ps), ``hrdata[2]`` hold
-       51.2 / 52.1 ps
-     - ``coef_ready`` setup 163.0 / 151.9 ps (CRPR credit 13.2 ps), ``hrdata[5]`` hold
-       53.3 / 54.3 ps
+     - ``la_ready`` setup 208.6 / 201.9 ps (CRPR credit 12.7 ps), ``hrdata[20]`` hold
+       52.1 / 52.7 ps
+     - ``coef_ready`` setup 181.5 / 175.2 ps (CRPR credit 14.1 ps), ``hrdata[2]`` hold
+       53.8 / 54.4 ps
    * - ``hresetn`` removal at FF, sign-off / models (a bound)
      - 17.1 / 27.2 ps
-     - 25.2 / 24.0 ps
+     - 19.6 / 30.3 ps
    * - ports counted from the clock pins instead of the register arrival
-     - setup -140.7 ps (``la_ready``) at SS, hold -127.9 ps (``scan_in[8]``) at FF
-     - setup -108.4 ps (``coef_ready``) at SS, hold -119.1 ps (``la_valid``) at FF
+     - setup -57.4 ps (``la_ready``) at SS, hold -124.5 ps (``scan_in[7]``) at FF
+     - setup -92.6 ps (``coef_ready``) at SS, hold -125.4 ps (``scan_in[6]``) at FF
 
 An output's figure through the models may lie below sign-off's by its worst path's CRPR
 credit, since a model cannot carry the credit that sign-off takes for the clock path that
@@ -603,84 +704,84 @@ block through its models is therefore pessimistic by up to that credit at an out
    * - coefficients
      - west
      - 450
-     - 97.3 (``coef_valid``)
-     - 34.7 (``coef_data[63]``)
-     - 59.8 (``coef_valid``)
-     - 38.8 (``coef_data[64]``)
+     - 95.1 (``coef_valid``)
+     - 39.9 (``coef_valid``)
+     - 101.4 (``coef_valid``)
+     - 40.1 (``coef_data[81]``)
    * - descriptors
      - west
      - 450
-     - 91.2 (``blk_row[4]``)
-     - 34.0 (``blk_hdr_bits[1]``)
-     - 70.2 (``blk_row[2]``)
-     - 36.4 (``blk_row[6]``)
+     - 87.0 (``blk_row[6]``)
+     - 38.0 (``blk_satd[7]``)
+     - 83.4 (``blk_row[4]``)
+     - 36.3 (``blk_hdr_bits[2]``)
    * - ``coef_ready``
      - west
      - 400
-     - 219.5
-     - 119.2
-     - 159.2
-     - 127.1
+     - 295.5
+     - 100.5
+     - 180.3
+     - 104.6
    * - lookahead
      - north
      - 550
-     - 154.0 (``la_data[50]``)
-     - 40.4 (``la_data[54]``)
-     - 71.6 (``la_valid``)
-     - 34.4 (``la_valid``)
+     - 163.5 (``la_data[55]``)
+     - 37.4 (``la_data[57]``)
+     - 80.0 (``la_data[14]``)
+     - 45.2 (``la_data[52]``)
    * - ``la_ready``
      - north
      - 400
-     - 130.6
-     - 114.8
-     - 195.4
-     - 65.1
+     - 210.3
+     - 57.3
+     - 200.7
+     - 92.3
    * - decisions
      - east
      - 400
-     - 324.2 (``md_valid``)
-     - 54.0 (``md_cost[31]``)
-     - 174.2 (``md_cost[15]``)
-     - 50.0 (``md_cost[26]``)
+     - 225.0 (``md_cost[2]``)
+     - 59.2 (``md_cost[26]``)
+     - 237.0 (``md_valid``)
+     - 62.9 (``md_cost[26]``)
    * - row QP
      - east
      - 400
-     - 330.0 (``rq_valid``)
-     - 53.3 (``rq_qp[1]``)
-     - 239.0 (``rq_qp[0]``)
-     - 65.5 (``rq_channel[0]``)
+     - 322.1 (``rq_qp[3]``)
+     - 54.0 (``rq_channel[1]``)
+     - 222.2 (``rq_valid``)
+     - 52.0 (``rq_row[0]``)
    * - AHB-Lite inputs
      - south
      - 1000
+     - 540.6 (``hresetn``, recovery)
+     - 22.6 (``hwdata[17]``)
      - 596.0 (``hsize[1]``)
-     - 27.2 (``hresetn``)
-     - 596.1 (``hsize[1]``)
-     - 24.0 (``hresetn``)
+     - 24.6 (``hwdata[16]``)
    * - AHB-Lite outputs
      - south
      - 1000
-     - 669.8 (``hreadyout``)
-     - 52.0 (``hrdata[2]``)
-     - 628.0 (``hreadyout``)
-     - 54.6 (``hrdata[5]``)
+     - 636.0 (``hreadyout``)
+     - 52.3 (``hrdata[17]``)
+     - 651.6 (``hreadyout``)
+     - 53.6 (``hrdata[2]``)
    * - scan inputs
      - south
      - 400 / 363.6
-     - 332.3 (``scan_in[3]``)
-     - 27.8 (``scan_in[8]``)
-     - 276.7 (``scan_in[1]``)
-     - 36.7 (``scan_in[5]``)
+     - 323.1 (``scan_in[3]``)
+     - 29.1 (``scan_in[7]``)
+     - 266.7 (``scan_in[7]``)
+     - 32.8 (``scan_in[6]``)
    * - scan outputs
      - south
      - 400 / 363.6
-     - 283.8 (``scan_out[13]``)
-     - 56.3 (``scan_out[0]``)
-     - 258.2 (``scan_out[9]``)
-     - 60.3 (``scan_out[0]``)
+     - 254.9 (``scan_out[13]``)
+     - 57.0 (``scan_out[0]``)
+     - 268.9 (``scan_out[15]``)
+     - 57.2 (``scan_out[1]``)
    * - ``rst_n``
      - south
      - bound 1000 / 909
-     - 1026.5 (overstated, see *Ports and timing*)
+     - 1016.0 (overstated, see *Ports and timing*)
      -
-     - 936.7 (overstated)
+     - 887.1 (overstated)
      -

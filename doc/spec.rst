@@ -459,10 +459,10 @@ one candidate a cycle and only the window sums and the choice grow with the coun
 ``NUM_CANDIDATES`` stays at 8 (see the run record on the first synthesis).
 
 The planned size is now that of the signed-off layouts, about 72,000 placed cells with
-taps at 1.0 GHz and 71,000 at 1.1 GHz, the 1,056 spare cells among them (*Spare cells*).
+taps at 1.0 GHz and 74,000 at 1.1 GHz, the 1,056 spare cells among them (*Spare cells*).
 Their cells by kind, as the cell-mix report counts them on the final database of the
-release 2.0 record run (run record *Release 2.0 closure*), with the spares in logic,
-registers and clock gates:
+mended sources' record run (run record *Interface mends on new layouts*), with the spares
+in logic, registers and clock gates:
 
 .. list-table:: Final layout by kind
    :header-rows: 1
@@ -473,55 +473,55 @@ registers and clock gates:
      - cells, 1.1 GHz
      - area (um2)
    * - logic
-     - 44,566
-     - 4,947
-     - 43,208
-     - 4,911
+     - 44,195
+     - 4,921
+     - 43,432
+     - 4,932
    * - registers (scan flops and lockup latches)
-     - 13,845
-     - 5,052
-     - 13,846
-     - 5,050
+     - 13,857
+     - 5,056
+     - 13,857
+     - 5,053
    * - clock gates
      - 426
      - 112
      - 426
      - 112
    * - clock tree buffers
-     - 1,067
-     - 243
-     - 1,020
-     - 249
+     - 1,003
+     - 236
+     - 1,159
+     - 255
    * - timing-repair buffers
-     - 4,683
-     - 407
-     - 4,653
-     - 392
+     - 4,696
+     - 374
+     - 6,827
+     - 546
    * - port buffers
-     - 420
+     - 418
      - 31
-     - 413
+     - 414
      - 30
    * - hold buffers
-     - 2,699
-     - 185
-     - 2,971
-     - 206
+     - 3,235
+     - 221
+     - 3,258
+     - 219
    * - taps
      - 4,386
      - 128
      - 4,386
      - 128
    * - placed, in all
-     - 72,092
-     - 11,104
-     - 70,923
-     - 11,077
+     - 72,216
+     - 11,078
+     - 73,759
+     - 11,275
    * - fill and decap
-     - 76,222
-     - 9,021
-     - 75,548
-     - 9,048
+     - 76,734
+     - 9,047
+     - 75,647
+     - 8,850
 
 Most of the logic is the 512 threshold comparators of ``zero_qp`` and the products of the
 row estimate, and most of the register area is the scan flops. Nothing was added to reach
@@ -544,7 +544,7 @@ figures leave out.
 Scan
 ----
 
-Every flop is a mux-D scan flop (``SDFH*``), in 16 chains of 865 flops stitched
+Every flop is a mux-D scan flop (``SDFH*``), in 16 chains of 865 or 866 flops stitched
 by location after global placement, the spare flops among them (*Spare cells*). Once the clock tree is built, each chain is put in
 order of its clock leaves, so that neighbours in a chain mostly share a leaf net. A
 shift path between two leaves sees the OCV derate on both unshared clock branches, and

@@ -191,3 +191,14 @@ built. Area is standard-cell area in um2, macros excluded.
      -
      -
      -
+   * - :doc:`19_interface_mends`
+     - 5c67faf
+     - the three interface mends laid out afresh at both grades, two scan-script faults
+       mended on the way, sign-off with ``--record`` from a clean checkout: SIGNOFF PASS
+       at both grades, 18 of 18 steps; rows recorded
+     - +24.1 / +32.4
+     - 0
+     - +10.7 / +11.0
+     - 0
+     - 0
+     - 10950 / 11147
