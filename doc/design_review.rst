@@ -467,9 +467,10 @@ findings were serious and three minor.
      - serious
      - spare flops are live scan flops, inserted after the scan swap: clock from the
        tree, scan enable from ``scan_en``, stitched by location, D from their own inverted
-       output. The chains are 865 flops each.
-     - floorplan check (865 in each chain) and scan shift simulation at both grades (run
-       records *Release 2.0 sources and spare islands* and *Release 2.0 closure*)
+       output. The chains are 865 or 866 flops long.
+     - floorplan check (chains within one flop of each other) and scan shift simulation
+       at both grades (run records *Release 2.0 sources and spare islands*, *Release 2.0
+       closure* and *Interface mends on new layouts*)
    * - S2
      - A tied clock leaves a register unclocked, and its D, scan input and enable pins,
        and the spare clock gate's enable, become unconstrained endpoints. Sign-off's
