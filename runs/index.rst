@@ -202,3 +202,14 @@ built. Area is standard-cell area in um2, macros excluded.
      - 0
      - 0
      - 10950 / 11147
+   * - :doc:`20_interface_mends_release`
+     - abeba0c
+     - both grades from a clean checkout, views, their check and the comparison with
+       release 1.2's, sign-off with the release bars: SIGNOFF PASS at both grades, 18 of
+       18 steps
+     - +24.1 / +32.4
+     - 0
+     - +10.7 / +11.0
+     - 0
+     - 0
+     - 10950 / 11147
