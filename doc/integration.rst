@@ -263,7 +263,8 @@ Resets
      - synchronously to ``clk``, through the block's two-flop synchronizer in the
        functional mode; the pin is bounded at 1000 ps
    * - ``hresetn``
-     - asynchronous, at any time; ``hreadyout`` is high while it is low
+     - asynchronous, at any time; ``hreadyout`` is high while it is low, at the latest
+       from the first ``hclk`` edge of the reset
      - synchronously to ``hclk``, as AMBA expects; timed as an AHB-Lite input against
        ``hclk`` with the 1000 ps budget
 

@@ -34,7 +34,8 @@ active low.
      - in
      - 1
      -
-     - fabric clock, 500 MHz, asynchronous to ``clk``
+     - fabric clock, 500 MHz, asynchronous to ``clk``; may stop between accesses, and the
+       core does not need it
    * - ``hresetn``
      - in
      - 1
@@ -191,8 +192,8 @@ Coefficient stream
 A beat is taken at a rising edge of ``clk`` where ``coef_valid`` and ``coef_ready`` are
 both high. The source must hold a beat and its descriptor stable while ``coef_valid``
 is high and ``coef_ready`` is low. A block is the run of beats up to and including a
-beat with ``coef_last`` high. The descriptor (``blk_*``) is sampled with the first beat
-of a block and ignored on the others.
+beat with ``coef_last`` high. A block has at least two beats. The descriptor (``blk_*``)
+is sampled with the first beat of a block and ignored on the others.
 
 ``coef_ready`` is low while the core is in reset, during a bank sweep, while
 ``CTRL.enable`` is 0, and from the last beat of a row until the banks are clear after
@@ -219,7 +220,7 @@ order of the blocks.
 A pair that breaks the rule is decided as it stands, and ``STATUS.pair_error`` is set:
 
 * a candidate 0 block followed by another candidate 0 block: the first is decided alone
-  (``md_winner`` 0, its own cost);
+  (``md_winner`` 0, its own cost) once the second has been received;
 * a candidate 1 block with no candidate 0 before it: decided alone (``md_winner`` 1);
 * a candidate 1 block of another ``blk_size`` than its candidate 0: compared as a pair;
 * a candidate 0 block still waiting when its row ends by rule 2: decided alone, with
@@ -237,8 +238,9 @@ Each row that ends by rule 1 or 2 gets a row search. It issues the QP of the nex
 the same channel on ``rq_*``: ``rq_row`` is the ended row's number plus one (modulo 256)
 and ``rq_channel`` its channel (0 in one-channel mode). ``rq_valid`` rises at most 176
 cycles after the row's last beat was taken. For a row that ends by rule 2 the count starts
-in the first cycle in which the beat that ends it is offered. The QP is also the row QP that the channel's next row uses (see the
-specification, *Candidate QPs*). Row QPs leave in the order in which the rows ended.
+at the edge at which the beat that ends it is taken. The QP is also the row QP that the
+channel's next row uses (see the specification, *Candidate QPs*). Row QPs leave in the
+order in which the rows ended.
 
 Lookahead record
 ----------------
@@ -322,8 +324,8 @@ The rule is applied to the record in the input register in every cycle, so a rec
 waits there can become late as rows open. Before a channel's first row opens after a core
 reset or a channel mode write, records of that channel are kept whatever their row. When
 the first row opens, the entry of that row is freed without a flag, because no search
-consumes it. If that row's record is still in the input register then, or arrives later,
-it is late.
+consumes it. If that row's record is still in the input register in the cycle before the
+store's open row changes, or arrives later, it is late.
 
 The store's open row changes two edges after the edge at which the row's first beat is
 taken, and the window of kept rows moves with it. Intake asserts the row's opening to the
@@ -349,9 +351,10 @@ from edge 0, at which the first beat of row ``r`` is taken:
      - kept
 
 A first beat that ends the open row by rule 2 waits in intake until the banks are clear.
-Its row then opens as if the beat had been taken one edge before the first edge at which
-``coef_ready`` is high again, so the store's open row changes at the edge after that
-first edge.
+Its row then opens once the banks are clear, whether or not ``CTRL.enable`` is 1, as if
+the beat had been taken one edge before the first edge at which ``coef_ready`` is, or
+with enable 1 would be, high again, so the store's open row changes at the edge after
+that first edge.
 
 Rows of a channel must be numbered without gaps. An entry of a row number that the
 channel skips is never looked up, so it stays valid until a core reset or a channel mode
@@ -373,8 +376,8 @@ AHB-Lite slave
 The slave decodes an address phase at a rising ``hclk`` edge where ``hsel``, ``hready`` and
 ``htrans[1]`` are high. Only word accesses (``hsize`` 2) to word-aligned addresses are
 accepted. Each accepted access is passed to the core clock domain by a four-phase
-request and acknowledge, and ``hreadyout`` is held low until it completes, about six to
-eight ``hclk`` cycles. Write data is taken from ``hwdata`` in the first cycle of the data
+request and acknowledge, and ``hreadyout`` is held low until it completes, 7 to 9
+``hclk`` cycles. Write data is taken from ``hwdata`` in the first cycle of the data
 phase.
 
 An access ends with ERROR (``hresp`` high for two cycles, ``hreadyout`` low in the first)
@@ -382,10 +385,11 @@ and changes nothing when:
 
 * ``hsize`` is not 2, ``haddr[1:0]`` is not 0, or the address is not mapped;
 * the core is in reset or sweeping its banks after a core reset;
-* it writes a protected register (marked P below) while ``CTRL.enable`` is 1 or
-  ``STATUS.idle`` is 0.
+* it writes a protected register (marked P below; ``CTRL`` only when the write changes
+  ``four_channel``) while ``CTRL.enable`` is 1 or ``STATUS.idle`` is 0.
 
-IDLE and BUSY transfers get a zero-wait OKAY response.
+IDLE and BUSY transfers get a zero-wait OKAY response. Outside its own data phases the
+slave drives ``hreadyout`` high and ``hresp`` low.
 
 Registers
 ---------
@@ -430,7 +434,7 @@ only, W1C write 1 to clear, P protected.
      - 1 ``ready``
      - RO
      - 0
-     - the banks are clear after reset
+     - the banks are clear after reset, and stays 1 until the next core reset
    * -
      -
      - 8 ``pair_error``
@@ -544,9 +548,10 @@ Configuration writes
 ^^^^^^^^^^^^^^^^^^^^
 
 A write of ``CTRL`` that changes ``four_channel``, or of any ``THRESHOLD`` entry,
-discards the open row: its beats, totals, header bits and a waiting candidate 0 block are
-dropped without a decision or a search (a block received in part is dropped too, and the
-next beat taken is a first beat), and the banks are swept to zero before
+discards the open row: its beats, totals, header bits and every candidate 0 block not yet
+decided are dropped without a decision, ``pair_error`` or a search (a block received in
+part, a first beat held by rule 2 among them, is dropped too, and the next beat taken is
+a first beat), and the banks are swept to zero before
 ``coef_ready`` rises again. A write that changes ``four_channel`` also frees every row
 SRAM entry, empties the input register, clears every bucket and sets every channel's
 row QP to ``INIT_QP``. A ``CTRL`` write that sets ``enable`` and changes ``four_channel``
@@ -570,10 +575,15 @@ Where requests meet
    * - updates to one bin, one to four cycles apart
      - every update lands; the bin holds the sum of all of them
    * - row search and a lookahead write on the row SRAM
-     - the search goes first and ``la_ready`` stays low for that cycle if the input
-       register is full; the write follows
+     - the search goes first: the write is held back in the lookup's request cycle and
+       the cycle after it, and in a cycle in which a row opens in the store, so with the
+       input register full ``la_ready`` can stay low two cycles past a lookup and one
+       past a row opening; the write follows
    * - a lookahead record for the row being looked up, in the input register
      - forwarded to the search, see *Lookahead record*
+   * - a lookahead record and a ``CTRL`` write that changes ``four_channel``
+     - a record taken from the write's address phase to its response is either emptied
+       with the input register and the row SRAM's entries, or kept in the new mode
    * - a table write against a reader
      - cannot occur: the write is refused with ERROR unless ``enable`` is 0 and ``idle`` is 1
    * - a W1C write and a new event on one status bit in the same cycle
@@ -601,7 +611,8 @@ fabric side keeps running and answers every access.
 
 A fabric reset (``hresetn`` low) clears the bridge's control state. The core keeps its
 configuration and keeps processing. An access pending at the reset completes whole or
-not at all. ``hreadyout`` is high while ``hresetn`` is low.
+not at all. ``hreadyout`` is high while ``hresetn`` is low, at the latest from the first
+``hclk`` edge of the reset.
 
 No port takes a transfer while the logic behind it is in reset. ``coef_ready`` and
 ``la_ready`` fall in the same cycle that ``rst_n`` falls.

@@ -55,7 +55,7 @@ Data flow
      - 1
    * - ``ahb_bridge``
      - AHB-Lite slave on ``hclk``, four-phase handshake into ``clk``
-     - 6 to 8 ``hclk``
+     - 7 to 9 ``hclk``
    * - ``config``
      - registers, status, and the narrow write bus to the tables
      -
@@ -110,6 +110,9 @@ For a block of size class ``s`` with ``n`` coefficients nonzero at its row QP ``
 * ``rate = sat(rnd(n * RATE_NZ[s], 4), 16)``
 * ``bits = blk_hdr_bits + rate`` (17 bits)
 * ``J = sat(blk_satd + rnd(LAMBDA[P] * bits, 8), 32)``
+
+A block is priced with the tables as they stand when its last beat is taken, and a
+waiting candidate 0 block keeps that cost.
 
 The header bits of the row are the sum of ``blk_hdr_bits`` of every block that was
 decided as the winner or alone, saturated to 32 bits. The block descriptor carries the
@@ -278,7 +281,10 @@ are five exceptions in ``ahb_bridge``:
   address phase in the first cycle after the release is therefore taken, and its data
   phase is held with ``hreadyout`` low until the synchronized reset has released;
 * a third synchronizer inside the bridge, not bypassed in test mode, makes ``hreadyout``
-  high as soon as ``hresetn`` falls, without a path through the test-mode bypass;
+  high when ``hresetn`` falls, without a path through the test-mode bypass, unless the
+  response flops hold an access taken while that synchronizer was still asserted, or
+  have seen no ``hclk`` edge since power-up. From the first ``hclk`` edge of the reset
+  the response flops hold ``hreadyout`` high;
 * the core's answer (``held_rdata``, ``held_error``) has no reset and is loaded only by
   ``reg_done``. For up to two ``hclk`` edges after a core reset the ``hclk`` half can still
   see the acknowledge and core ready levels high and end the access with the held
