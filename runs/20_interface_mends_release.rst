@@ -46,3 +46,17 @@ The figures are the record run's, as the record check confirms: setup +24.1 and 
 hold +10.7 and +11.0 ps, 63.4 and 69.8 mW, static drop 1.76% and 1.95%, loops +51.9 and
 +63.1 ps. The sign-off's notes are those of the record run, and nothing is pending:
 ``signoff/pending`` does not exist, and no check was left out or waived.
+
+The structure check's items of that run, the same at both grades (``report.json`` of each
+grade, *structure*):
+
+.. code-block:: text
+
+   unread_input  pass  0 unlisted unread inputs
+   listed        pass  0 [[allow]] names that match no finding
+   note: unread inputs that are listed: 14
+
+The 14 listed bits are ``htrans[0]``, ``hburst[2:0]``, ``hprot[3:0]`` and
+``la_data[63:58]``. The unread-input entry of both grades' sign-off configuration no
+longer names ``blk_size[0]``, so the check passed on netlists that read the whole
+``blk_size``, as the pairing rule of the interface (*Decisions*) needs.
