@@ -561,7 +561,7 @@ A sweep takes 128 cycles, and ``STATUS.idle`` stays 1 through it, so further pro
 writes, discarding ones among them, are accepted at once. A discarding write that comes
 during a sweep starts a sweep of its own when the running one ends. With ``enable`` 1,
 ``coef_ready`` is therefore high again at most 270 ``clk`` cycles after the data phase of
-the last discarding write ends (127 cycles after a lone one).
+the last discarding write ends (128 cycles after a lone one).
 
 Where requests meet
 -------------------

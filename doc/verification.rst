@@ -310,7 +310,7 @@ after each threshold write.
 
 Two weaknesses remain. On release 2.0's RTL the sweep's refused writes fail the runs
 first, so the other two faults show in the sign-off runs only through their planted
-patches. The ``coef_ready`` bound is checked, but not the 127 cycles after a lone
+patches. The ``coef_ready`` bound is checked, but not the 128 cycles after a lone
 discarding write, and the count of cycles can start late when ``coef_ready`` is already
 high as the enabling write completes.
 

@@ -217,9 +217,9 @@ module ahb_bridge (
     end
   end
 
-  // The bus reset rises with hresetn, so the bus sees the slave ready from the moment
-  // hresetn falls and not from the next edge. An access taken while it was still high is
-  // the exception, because its data phase must stay stretched.
+  // The bus reset rises as hresetn falls, so the bus sees the slave ready from then on,
+  // except for an access taken while hresetn was high, whose data phase stays stretched,
+  // and from power-up to the reset's first hclk edge, while the flops keep power-up values.
   assign reset_window = bus_reset & ~phase_in_reset;
   assign hreadyout = response_ready | reset_window;
   assign hresp = response_error & ~reset_window;
